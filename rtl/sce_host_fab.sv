@@ -57,8 +57,9 @@ module sce_host_fab (
   logic        local_access;
 
   // synchronisers
-  // The acknowledge synchroniser has no reset, so that after a fab reset it
-  // still shows an acknowledge that the core has not yet dropped.
+  // Neither has a reset. After a fab reset the acknowledge must still show a
+  // level that the core has not yet dropped, and core readiness must be known
+  // in the first cycle so that the first access is not refused.
   sce_sync_bit u_ack_sync (
     .clk(clk),
     .rst(1'b0),
@@ -68,7 +69,7 @@ module sce_host_fab (
 
   sce_sync_bit u_ready_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(1'b0),
     .d  (core_ready),
     .q  (ready_sync)
   );
