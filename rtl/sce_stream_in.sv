@@ -125,17 +125,19 @@ module sce_stream_in (
     end
   end
 
+  // The data registers load whether or not a beat is offered, so tvalid
+  // drives only the valid flops and not the wide enables.
   always_ff @(posedge clk) begin
     if (head_free & skid_valid) begin
       head_data <= skid_data;
       head_last <= skid_last;
       head_dest <= skid_dest;
-    end else if (head_free & take) begin
+    end else if (head_free) begin
       head_data <= s_axis_tdata;
       head_last <= s_axis_tlast;
       head_dest <= s_axis_tdest;
     end
-    if (take) begin
+    if (~skid_valid) begin
       skid_data <= s_axis_tdata;
       skid_last <= s_axis_tlast;
       skid_dest <= s_axis_tdest;

@@ -165,14 +165,27 @@ module sce_stream_out (
   assign out_free        = ~out_valid | m_axis_tready;
   assign skid_valid_next = (skid_valid | push) & ~out_free;
 
+  // The sideband flops are reset so that no control pin is unknown after reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid  <= 1'b0;
+      out_last   <= 1'b0;
+      out_dest   <= 1'b0;
+      out_end    <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       skid_valid <= skid_valid_next;
       if (out_free) begin
         out_valid <= skid_valid | push;
+      end
+      if (out_free & skid_valid) begin
+        out_last <= skid_last;
+        out_dest <= skid_dest;
+        out_end  <= skid_end;
+      end else if (out_free & push) begin
+        out_last <= push_last;
+        out_dest <= push_dest;
+        out_end  <= final_q;
       end
     end
   end
@@ -180,14 +193,8 @@ module sce_stream_out (
   always_ff @(posedge clk) begin
     if (out_free & skid_valid) begin
       out_data <= skid_data;
-      out_last <= skid_last;
-      out_dest <= skid_dest;
-      out_end  <= skid_end;
     end else if (out_free & push) begin
       out_data <= push_data;
-      out_last <= push_last;
-      out_dest <= push_dest;
-      out_end  <= final_q;
     end
     if (push) begin
       skid_data <= push_data;

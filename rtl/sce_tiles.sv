@@ -73,6 +73,11 @@ module sce_tiles (
   logic [1:0]      in_short_next;
   logic            ld_bank_next;
   logic [7:0]      ld_addr_next;
+  logic [7:0]      ld_addr_step;
+  logic            last_if_hold;
+  logic            last_if_claim;
+  logic            short_if_hold;
+  logic            short_if_claim;
 
   // out-bank state
   logic            st_bank_q;
@@ -144,6 +149,30 @@ module sce_tiles (
     end
   end
 
+  // last and short flags of the next word
+  // Both outcomes are compared ahead of ld_claim, which arrives late from
+  // decode, so that the claim only selects between them.
+  assign ld_addr_step = ld_addr_q + 8'd1;
+
+  always_comb begin
+    if (flush) begin
+      last_if_hold   = (in_last_next[0] == 8'd0);
+      short_if_hold  = in_short_next[0];
+      last_if_claim  = last_if_hold;
+      short_if_claim = short_if_hold;
+    end else begin
+      last_if_hold = (ld_addr_q == in_last_next[ld_bank_q]);
+      short_if_hold = in_short_next[ld_bank_q];
+      if (ld_last_q) begin
+        last_if_claim  = (in_last_next[~ld_bank_q] == 8'd0);
+        short_if_claim = in_short_next[~ld_bank_q];
+      end else begin
+        last_if_claim  = (ld_addr_step == in_last_next[ld_bank_q]);
+        short_if_claim = in_short_next[ld_bank_q];
+      end
+    end
+  end
+
   // in-bank registers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,8 +192,8 @@ module sce_tiles (
       in_short_q <= in_short_next;
       ld_bank_q  <= ld_bank_next;
       ld_addr_q  <= ld_addr_next;
-      ld_last_q  <= (ld_addr_next == in_last_next[ld_bank_next]);
-      ld_short_q <= in_short_next[ld_bank_next];
+      ld_last_q  <= ld_claim ? last_if_claim : last_if_hold;
+      ld_short_q <= ld_claim ? short_if_claim : short_if_hold;
       if (start) begin
         ld_short_end_q <= 1'b0;
       end else if (ld_claim & ld_last_q & ld_short_q) begin
