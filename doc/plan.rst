@@ -1,0 +1,281 @@
+Oilfish-SCE plan
+================
+
+Oilfish-SCE is one sumcheck engine of the prover accelerator. It runs a
+host-compiled program of already-decoded bundles over BabyBear arithmetic in
+Montgomery form, folds bound-table tiles streamed in from the west, and streams
+folded tiles and round-polynomial values out to the east. The block is hardened
+flat on ASAP7 as one level, ``oilfish_sce``, at a 1.125 GHz core clock
+(889 ps) at the slow corner (SS, 0.63 V, 100 C). What is seen at its ports and
+registers is in the interface specification (doc/interface.rst). This document
+gives the structure, the clocking, the floorplan and the budgets behind them.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   s_axis (west)                                             m_axis (east)
+       |                                                          ^
+   skid buffer --> in-banks 0/1 --LOAD--> memory unit            |
+       |       --> subtables, read counts --GATHER--> memory unit |
+       |                                      |                   |
+       |                          register file (24 x 31, 15R 9W) |
+       |                           |   ^ bypass from 9 results    |
+       |             mac0 mac1 mac2 (8 cycles), addsub0/1 (4)     |
+       |                           |                              |
+       |                         store --> out-banks 0/1 --> skid buffer
+   bundle SRAM --> sequencer --> decode (one-hot selects)
+   AHB-Lite (south, fab_clk) --> host crossing --> core registers
+
+A bundle passes through F (bundle SRAM read), D (decode and stall check) and R
+(register read and bypass into the unit input flops), then the unit's own
+stages. The issue cycle of a bundle is its R cycle. Results are in their unit's
+output register in the cycle that a dependent bundle may first read them,
+reach it through the bypass, and are written into the entry at the end of that
+cycle.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Latency (issued cycles)
+     - Register stages
+   * - multiply-add, a * b * R^-1 + c mod p
+     - mac0, mac1, mac2
+     - 8
+     - input flops, six inner stages, output register
+   * - add or subtract mod p
+     - addsub0, addsub1
+     - 4
+     - input flops, two inner stages, output register
+   * - memory unit (LOAD, GATHER)
+     - memunit
+     - 5
+     - request, SRAM read, capture, select, output register
+   * - store
+     - store
+     - word written at R + 1
+     - data register
+
+The multiply-add's Montgomery reduction follows "A High-Speed ASIC
+Implementation of the RSA Cryptosystem", section 3.1.2.2. Because
+p = 15 * 2^27 + 1, the constant p' = -p^-1 mod 2^32 = 15 * 2^27 - 1, so the
+quotient and its product with p are shifts and adds. Only the 31 x 31 product
+needs a multiplier, and it is split over two stages.
+
+Stalls
+------
+
+Only two things stall the engine: a LOAD into an in-bank tile that is not yet
+closed, and a STORE into an out-bank tile that has not yet drained. A stall
+freezes the whole compute side for whole cycles through the clock gates that
+each unit has anyway, so distances between bundles and their results never
+change. The freeze register is on the ungated core clock. It is set at the end
+of the cycle in which decode sees such a LOAD or STORE, and it is released by
+the held operation's tile state, so it cannot hang. Compute-owned SRAMs are
+clocked only on their own accesses, so their outputs hold across a freeze.
+
+Register file and its read budget
+---------------------------------
+
+The register file has ``NUM_REGS`` entries of 31 bits (24 in this build, 20 to
+32 accepted), 15 read ports and 9 write ports, with a bypass from every write
+port. Decode turns every register number into registered one-hot selects one
+cycle early, including the bypass hits for the writes that land in the read
+cycle and the highest-port-wins write selects. The R stage is then an AND-OR
+tree per bit: 24 entries and 9 bypass terms, plus 8 challenge registers on a
+multiply-add's port a.
+
+The read cannot take a second cycle, so its budget is one period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 889
+   * - setup uncertainty
+     - -27
+   * - 5% late derate on the path (about 0.05 x 700)
+     - -35
+   * - flop clock-to-output and setup at SS
+     - -90
+   * - left for the select fan-out and the AND-OR tree with its wires
+     - 737
+
+A 41-term AND-OR is two levels of AO22 and four levels of OR or NAND-NOR, about
+150 ps at SS in LVT. The rest of the budget goes to wires: every entry bit
+fans out to 15 trees and every result bit to 15 trees and the 24 entries. This
+is why the register file is one fenced region with the multiply-adds on its
+east side.
+
+Fold throughput
+---------------
+
+A fold pass over 4,096 extension entries gives 2,048 outputs. Per output entry
+the program needs 4 LOADs, 4 subtractions, 16 multiply-adds (two chains of two
+per coefficient, with the challenge registers holding r0 to r3 and 11 r0 to
+11 r3), 4 additions and 2 STOREs. The kernel of 11 bundles carries two output
+entries with 32 of its 33 multiply-add slots used, so the multiply-adds set the
+rate.
+
+.. list-table:: Fold cycle budget (4,096 entries)
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - first in-tile fill (256 words at one SRAM write a cycle)
+     - 256
+   * - kernel, 1,024 + 3 passes of 11 bundles (four stages)
+     - 11,297
+   * - last results and the last STOREs
+     - about 10
+   * - drain of the last out tile (256 words)
+     - 256
+   * - total, against 13,000
+     - about 11,820
+
+The in-banks fill faster (256 cycles a tile) than the kernel consumes them
+(352 cycles a tile), and the out-banks drain faster (256 cycles) than the
+kernel fills them (704 cycles), so the ping-pong banks never stall the kernel
+after the first tile. The margin of about 9% holds for any ``NUM_REGS`` from
+20 to 32, because the fold kernel needs fewer live entries than 20.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - ``core_clk``
+     - 889 ps
+     - 10 ns
+     - compute side, fold path, streams, core registers
+   * - ``fab_clk``
+     - 2.5 ns
+     - 10 ns
+     - AHB-Lite slave and the fab half of the crossing
+
+The clocks are asynchronous. Every flop has a synchronous reset or none. Each
+reset pin is sampled by a two-flop synchroniser in its own domain, and a third
+samples ``fab_rst_n`` in the core domain for the open-packet bit, which only
+both resets together clear. In ``test_mode`` the synchronisers are bypassed.
+
+Every AHB access to a core register crosses by a four-phase request and
+acknowledge with the address and data held. Request, acknowledge and the core's
+ready bit cross by two-flop synchronisers; the held address, data and read data
+are qualified by them and have no reset. Every crossing path is bounded by
+``set_max_delay`` of one core_clk period (0.889 ns), below the 1.78 ns that the
+two-flop request synchroniser gives the held data to settle.
+
+Clock gates are ICG cells behind the ``sce_clock_gate`` wrapper, with SE on
+``scan_en``. There is one for each multiply-add and add/subtract unit, the
+memory unit, the store, the sequencer, decode and register-file group, and one
+in front of every SRAM, enabled only in its access cycles.
+
+The block is one flat level, so flat timing across a hierarchy does not apply:
+signoff times the whole layout at once.
+
+Test
+----
+
+Scan is full. Every flop becomes an SDFH scan flop by the flow's own odb
+script, and the chains are stitched by placement. There are eight chains:
+chain 0 holds the fab_clk flops and chains 1 to 7 the core_clk flops, so the
+two clocks never share a chain, and no chain ends on a synchroniser's first
+stage. ``scan_en`` and ``test_mode`` are 0 in ``func`` and 1 in ``shift``,
+where both clocks run at 100 MHz.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Macro
+     - Count
+     - Content
+   * - in-bank 0, 1
+     - fakeram_256x64
+     - 2
+     - ping-pong tiles of table entries or lookup operands
+   * - out-bank 0, 1
+     - fakeram_256x64
+     - 2
+     - ping-pong folded tiles and round-polynomial values
+   * - subtable 0, 1
+     - fakeram_256x64
+     - 2
+     - tables 0 and 1, tables 2 and 3
+   * - read count 0, 1
+     - fakeram_256x64
+     - 2
+     - read counts in the same layout
+   * - bundle
+     - fakeram7_64x256
+     - 1
+     - 64 bundles
+
+All are single-port and sit behind a wrapper with its own clock gate. The
+project has its own behavioural models of both macros, because the kit's
+fakeram_256x64 model ORs each write into the old word and fakeram7_64x256 ships
+as an empty stub. The macros' Liberty views are typical-only, so every timing
+figure on an SRAM path is an estimate and carries a 10% derate.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+   north +--------------------------------------------------+---------+
+         |      [sub0|sub1]   [cnt0|cnt1]   [bundle]        | keep-out|
+         |[in0]   memory unit     decode / sequencer         | 25 x 25 |
+   west  |[in1]                register file  mac0  mac1     +---------+
+   s_axis|        addsub0/1                  mac2   store  [out0]     east
+         |                                                  [out1]   m_axis
+         |            host interface and crossings                    |
+   south +------------------------------------------------------------+
+                  ahb_*, clocks, resets, test
+
+The outline is a 1.5:1 rectangle, wider than tall, so data flows west to east
+along the long side. The starting utilization is 48%, counted as standard-cell
+area over the core area less the macros and the keep-out. Signoff's
+``utilisation_pct`` counts the macros as used area, so it reads higher for the
+same floorplan.
+
+The in-banks stand on the west edge and the out-banks on the east edge under
+the keep-out, with their pins (on the macro's left edge, M4) facing the core.
+The subtable and read-count SRAMs stand in mirrored pairs along the north edge
+with their pins facing a shared channel, and the bundle SRAM beside them, close
+to decode. The register file is one fenced region in the middle, with the
+multiply-adds on its east side. The keep-out of 25 x 25 um in the north-east
+corner is a hard placement and routing blockage on every layer, for the
+process and thermal monitor.
+
+Stream-in pins are on the west edge, AHB-Lite, clocks, resets and test pins on
+the south edge. The keep-out and the two out-banks cover most of the east edge
+on M4, so stream-out pins go on M6, which passes over the macros.
+
+Power grid and IR budget
+------------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps over the core and the macros
+(whose supply pins are on M4), M7 straps, and an M8 and M9 mesh fed from bumps
+over the block. Signals route on M1 to M7.
+
+VDD and VSS bumps are each on a 50 um pitch, half a pitch apart. The engine
+pitch is not a multiple of the bump pitch, so engines see different alignments.
+The drop is judged at the worst one, with the fewest bumps per rail and none
+over the keep-out, and each bump is given as points on the straps under its pad.
+The limit is 3% per rail, about 21 mV at the typical corner's 0.7 V. With the
+nine SRAMs at 2.0 mW each and the logic at about 20 mW, the block draws about
+38 mW, or about 55 mA per rail, on about 0.02 mm2, which is why M8 and M9 are a
+full mesh.
