@@ -65,14 +65,15 @@ module sce_host_core (
   localparam logic [8:0] ADDR_TABLES  = 9'h010;
   localparam logic [8:0] ADDR_TILES   = 9'h011;
 
-  localparam logic [1:0] STATE_IDLE   = 2'd0;
-  localparam logic [1:0] STATE_ACCESS = 2'd1;
-  localparam logic [1:0] STATE_RESULT = 2'd2;
-  localparam logic [1:0] STATE_ACK    = 2'd3;
+  localparam logic [2:0] STATE_IDLE   = 3'd0;
+  localparam logic [2:0] STATE_ACCESS = 3'd1;
+  localparam logic [2:0] STATE_READ   = 3'd2;
+  localparam logic [2:0] STATE_RESULT = 3'd3;
+  localparam logic [2:0] STATE_ACK    = 3'd4;
 
   logic           req_sync;
   logic           armed_q;
-  logic [1:0]     state_q;
+  logic [2:0]     state_q;
   logic           ack_q;
   logic           ready_q;
   logic [9:0]     addr_q;
@@ -94,6 +95,12 @@ module sce_host_core (
   logic           abort_q;
   logic           clear_sub_q;
   logic           clear_cnt_q;
+  logic           write_program_q;
+  logic           write_loop_q;
+  logic [7:0]     write_challenge_q;
+  logic [6:0]     write_staged_q;
+  logic           bundle_en_q;
+  logic           bundle_we_q;
 
   logic           access;
   logic           busy;
@@ -148,11 +155,14 @@ module sce_host_core (
         end
         STATE_ACCESS: begin
           if (is_bundle & ~write_q & ~locked) begin
-            state_q <= STATE_RESULT;
+            state_q <= STATE_READ;
           end else begin
             ack_q   <= 1'b1;
             state_q <= STATE_ACK;
           end
+        end
+        STATE_READ: begin
+          state_q <= STATE_RESULT;
         end
         STATE_RESULT: begin
           ack_q   <= 1'b1;
@@ -215,6 +225,32 @@ module sce_host_core (
     end
   end
 
+  // write strobes
+  // The access cycle only decodes, and the registers are written in the next
+  // cycle from these strobes, which keeps the address decode off the wide
+  // register enables. wdata_q holds until the next request is copied.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_program_q   <= 1'b0;
+      write_loop_q      <= 1'b0;
+      write_challenge_q <= 8'd0;
+      write_staged_q    <= 7'd0;
+      bundle_en_q       <= 1'b0;
+      bundle_we_q       <= 1'b0;
+    end else begin
+      write_program_q <= write_ok & is_program;
+      write_loop_q    <= write_ok & is_loop;
+      for (int k = 0; k < 8; k++) begin
+        write_challenge_q[k] <= write_ok & is_challenge & (word == k[2:0]);
+      end
+      for (int j = 0; j < 7; j++) begin
+        write_staged_q[j] <= write_ok & is_bundle & (word == j[2:0]);
+      end
+      bundle_en_q <= access & is_bundle & ~locked & (~write_q | (word == 3'd7));
+      bundle_we_q <= write_q;
+    end
+  end
+
   // program registers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -227,7 +263,7 @@ module sce_host_core (
       loop_q         <= 16'd0;
       challenge_q    <= '0;
     end else begin
-      if (write_ok & is_program) begin
+      if (write_program_q) begin
         kstart_q       <= wdata_q[5:0];
         kend_q         <= wdata_q[13:8];
         pend_q         <= wdata_q[21:16];
@@ -235,11 +271,13 @@ module sce_host_core (
         needs_tables_q <= wdata_q[28];
         out_dest_q     <= wdata_q[29];
       end
-      if (write_ok & is_loop) begin
+      if (write_loop_q) begin
         loop_q <= wdata_q[15:0];
       end
-      if (write_ok & is_challenge) begin
-        challenge_q[word] <= wdata_q[30:0];
+      for (int k = 0; k < 8; k++) begin
+        if (write_challenge_q[k]) begin
+          challenge_q[k] <= wdata_q[30:0];
+        end
       end
     end
   end
@@ -277,14 +315,14 @@ module sce_host_core (
   // Words 0 to 6 are staged, and word 7 writes the whole bundle.
   always_ff @(posedge clk) begin
     for (int j = 0; j < 7; j++) begin
-      if (write_ok & is_bundle & (word == j[2:0])) begin
+      if (write_staged_q[j]) begin
         staged_q[j] <= wdata_q;
       end
     end
   end
 
-  assign hb_en    = access & is_bundle & ~locked & (~write_q | (word == 3'd7));
-  assign hb_we    = write_q;
+  assign hb_en    = bundle_en_q;
+  assign hb_we    = bundle_we_q;
   assign hb_addr  = addr_q[8:3];
   assign hb_wdata = {wdata_q, staged_q};
 

@@ -190,13 +190,15 @@ module sce_stream_out (
     end
   end
 
+  // The data registers load whether or not a beat is pushed, so that push
+  // stays off their wide enables and reaches the bank enables early.
   always_ff @(posedge clk) begin
     if (out_free & skid_valid) begin
       out_data <= skid_data;
-    end else if (out_free & push) begin
+    end else if (out_free) begin
       out_data <= push_data;
     end
-    if (push) begin
+    if (~skid_valid) begin
       skid_data <= push_data;
       skid_last <= push_last;
       skid_dest <= push_dest;
