@@ -1,10 +1,9 @@
-// Core half of the host crossing and the core-domain registers. A request
-// is acted on once the synchronised req is seen high, and only after req has
-// been seen low since the last core reset. The held address and data are
-// copied, the access is done, and ack rises with the read data and the error
-// flag already held; ack falls once req is seen low again. Writes that would
-// change the program during a run or a wait, and bundle reads then, get an
-// error and change nothing.
+// Core half of the host crossing and the core-domain registers. We act on a
+// request once the synchronised req is high, and after a core reset only once
+// req has been seen low. The held address and data are copied and the access
+// is done, then ack rises with the read data and the error flag already held,
+// and it falls when req is seen low again. Program writes during a run or a
+// wait, and bundle reads then, get an error and change nothing.
 module sce_host_core (
   input  logic         clk,
   input  logic         rst,
@@ -115,8 +114,8 @@ module sce_host_core (
   logic [31:0]    bundle_rdata;
 
   // request synchroniser
-  // No reset here: after a core reset the request is acted on only once it
-  // has been seen low, and that needs the true level of req.
+  // It has no reset, because after a core reset we wait to see req low, and
+  // that needs the true level of req.
   sce_sync_bit u_req_sync (
     .clk(clk),
     .rst(1'b0),
@@ -226,9 +225,9 @@ module sce_host_core (
   end
 
   // write strobes
-  // The access cycle only decodes, and the registers are written in the next
-  // cycle from these strobes, which keeps the address decode off the wide
-  // register enables. wdata_q holds until the next request is copied.
+  // The access cycle only decodes, and we write the registers in the next
+  // cycle from these strobes to keep the address decode off the wide enables.
+  // wdata_q holds until the next request is copied.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_program_q   <= 1'b0;

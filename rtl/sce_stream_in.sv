@@ -1,8 +1,8 @@
 // Stream-in path: a registered skid buffer at the pins, then routing by
-// tdest. Table beats fill an in-bank tile as two 64-bit writes, low word
-// first, subtable and read-count beats are written one a cycle while no
+// tdest. Beats on tdest 0 fill an in-bank tile as two 64-bit writes, low word
+// first. Subtable and read-count beats are written one a cycle while no
 // program runs, and tdest 3 is dropped. After a core reset alone, or on a
-// flush, an open packet is discarded through its tlast beat.
+// flush, we discard an open packet through its tlast beat.
 module sce_stream_in (
   input  logic         clk,
   input  logic         rst,
@@ -102,8 +102,8 @@ module sce_stream_in (
   logic         fill1;
 
   // pin handshake
-  // The ready flop is cleared one edge after the synchronised reset rises,
-  // so it is also gated by the reset to be low from that reset edge.
+  // The ready flop clears one edge after the synchronised reset rises, so we
+  // also gate it with the reset to drop tready from that reset edge.
   assign s_axis_tready = ready_q & ~rst;
   assign take          = s_axis_tvalid & s_axis_tready;
 
@@ -125,7 +125,7 @@ module sce_stream_in (
     end
   end
 
-  // The data registers load whether or not a beat is offered, so tvalid
+  // We load the data registers whether or not a beat is offered, so tvalid
   // drives only the valid flops and not the wide enables.
   always_ff @(posedge clk) begin
     if (head_free & skid_valid) begin
@@ -179,8 +179,9 @@ module sce_stream_in (
     end
   end
 
-  // The buffer is emptied by a core reset, so the discard after it follows
-  // the pins. A flush keeps the buffer and follows the beats taken from it.
+  // A core reset empties the buffer, so the discard after it follows the
+  // pins. A flush keeps the buffer, so the discard follows the beats taken
+  // from it.
   always_ff @(posedge clk) begin
     if (rst) begin
       discard_q <= pin_open_q;

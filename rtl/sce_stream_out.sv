@@ -190,7 +190,7 @@ module sce_stream_out (
     end
   end
 
-  // The data registers load whether or not a beat is pushed, so that push
+  // We load the data registers whether or not a beat is pushed, so that push
   // stays off their wide enables and reaches the bank enables early.
   always_ff @(posedge clk) begin
     if (out_free & skid_valid) begin
@@ -207,7 +207,7 @@ module sce_stream_out (
   end
 
   // bank release
-  // The final beat's handshake is registered, so m_axis_tready reaches only
+  // We register the final beat's handshake, so m_axis_tready reaches only
   // the buffer flops.
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,9 +1,9 @@
 // Tile state of the in-banks and out-banks, with the fill, LOAD and STORE
 // pointers. The stream fills in-bank tiles in order and LOADs claim their
-// words in the same order; a bank returns to the stream only on ld_release,
-// after the last word's data has been captured. STOREs claim out-bank words,
-// a tile closes at the write of its last word and its bank is freed once the
-// drain has sent the final beat.
+// words in the same order. A bank goes back to the stream only on ld_release,
+// once its last word's data has been captured. Out-bank tiles close at the
+// write of their last word and are freed when the drain has sent their final
+// beat.
 module sce_tiles (
   input  logic            clk,
   input  logic            rst,
@@ -150,7 +150,7 @@ module sce_tiles (
   end
 
   // last and short flags of the next word
-  // Both outcomes are compared ahead of ld_claim, which arrives late from
+  // We compare both outcomes ahead of ld_claim, which arrives late from
   // decode, so that the claim only selects between them.
   assign ld_addr_step = ld_addr_q + 8'd1;
 
@@ -246,9 +246,9 @@ module sce_tiles (
   assign close_order_next = close_order_q ^ (|write_close);
 
   // STORE pointer
-  // A flush cancels STOREs that have claimed but not written, so the pointer
-  // goes back to the bank that the next close in order would take, and every
-  // bank without a closed tile is free again.
+  // A flush cancels STOREs that have claimed but not written, so we put the
+  // pointer back on the bank that the next close in order would take, and
+  // free every bank without a closed tile.
   always_ff @(posedge clk) begin
     if (rst) begin
       st_bank_q <= 1'b0;
