@@ -263,6 +263,7 @@ module sce_compute
     .rst                  (rst),
     .scan_en              (scan_en),
     .run_en               (run_en),
+    .stopping             (stopping),
     .write_enable_next    (write_enable_next),
     .write_select_next    (write_select_next),
     .read_select_next     (read_select_next),

@@ -135,8 +135,7 @@ module sce_decode
       dst_pipe <= {dst_pipe[LAND*6-1:0], write_dst_d[p*6 +: 6]};
     end
 
-    // writes that would land after a stop are dropped here
-    assign land_valid[p] = valid_pipe[LAND] && !stopping;
+    assign land_valid[p] = valid_pipe[LAND];
     assign land_dst[p*6 +: 6] = dst_pipe[LAND*6 +: 6];
   end
 

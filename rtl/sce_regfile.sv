@@ -14,6 +14,7 @@ module sce_regfile
   input  logic                                       rst,
   input  logic                                       scan_en,
   input  logic                                       run_en,
+  input  logic                                       stopping,
 
   input  logic [NUM_REGS-1:0]                        write_enable_next,
   input  logic [NUM_REGS*NUM_WRITE_PORTS-1:0]        write_select_next,
@@ -35,12 +36,17 @@ module sce_regfile
 
   // Write enables open the entry clock gates, so they are reset and held
   // while frozen. The other selects only matter behind them or behind an
-  // issued operation and need neither.
+  // issued operation and need neither. A stop clears the write enables, and
+  // with them every write that would land after the stop cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_enable <= '0;
     end else if (run_en) begin
-      write_enable <= write_enable_next;
+      if (stopping) begin
+        write_enable <= '0;
+      end else begin
+        write_enable <= write_enable_next;
+      end
     end
   end
 

@@ -118,23 +118,52 @@ module sce_sequencer
   assign issue = r_valid && run_en && !stopping;
   assign finish = drain && run_en && !stopping && (drain_count == 3'd7) && !abort_run;
 
-  assign run_en = running && !freeze;
   assign stalled = freeze;
 
   // run state
+  logic running_next;
+  logic waiting_next;
+  logic freeze_next;
+
+  always_comb begin
+    running_next = running;
+    waiting_next = waiting;
+    if (launch) begin
+      running_next = 1'b1;
+      waiting_next = 1'b0;
+    end else if (begin_wait) begin
+      waiting_next = 1'b1;
+    end else if (abort_wait) begin
+      waiting_next = 1'b0;
+    end else if (stopping || finish) begin
+      running_next = 1'b0;
+    end
+  end
+
+  // freeze register
+  always_comb begin
+    if (stop_now || stopping) begin
+      freeze_next = 1'b0;
+    end else if (freeze) begin
+      freeze_next = !release_ok;
+    end else begin
+      freeze_next = run_en && stall_request;
+    end
+  end
+
+  // run_en (running and not frozen) enables every compute flop and clock
+  // gate, so we register it from the next state to start its fanout at a flop
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
       waiting <= 1'b0;
-    end else if (launch) begin
-      running <= 1'b1;
-      waiting <= 1'b0;
-    end else if (begin_wait) begin
-      waiting <= 1'b1;
-    end else if (abort_wait) begin
-      waiting <= 1'b0;
-    end else if (stopping || finish) begin
-      running <= 1'b0;
+      freeze <= 1'b0;
+      run_en <= 1'b0;
+    end else begin
+      running <= running_next;
+      waiting <= waiting_next;
+      freeze <= freeze_next;
+      run_en <= running_next && !freeze_next;
     end
   end
 
@@ -150,19 +179,6 @@ module sce_sequencer
       if (stop_now) begin
         stop_abort <= abort_run;
       end
-    end
-  end
-
-  // freeze register
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      freeze <= 1'b0;
-    end else if (stop_now || stopping) begin
-      freeze <= 1'b0;
-    end else if (freeze) begin
-      freeze <= !release_ok;
-    end else if (run_en && stall_request) begin
-      freeze <= 1'b1;
     end
   end
 
