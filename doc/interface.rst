@@ -417,7 +417,9 @@ setting sets STATUS.ERROR with ERRCODE 2 and runs nothing.
 
 The program ends when bundle PEND has issued and all its operations have
 completed (8 issued cycles later). STATUS.RUNNING then falls and STATUS.DONE
-is set.
+is set. An abort or an error stop does not set DONE. An out-bank tile that is
+still open when a program ends stays open, and the next program's STOREs
+continue it.
 
 Stalls
 ------
@@ -498,7 +500,8 @@ A closed tile is drained as beats of two words (word 2j in bits [63:0], word
 2j+1 in bits [127:64]). A tile with an odd word count ends with a beat whose
 bits [127:64] are zero. ``m_axis_tdest`` is PROGRAM.OUT_DEST of the program
 that wrote the tile's first word. ``m_axis_tlast`` is set on the final beat
-of a tile closed by an honoured last bit, and only there. Once its final beat
+of a tile closed by an honoured last bit, and only there. This includes a
+STORE that writes the 256th word with its last bit honoured. Once its final beat
 has been taken, the bank is empty and can be written again.
 
 ``m_axis_tvalid`` is low while the core is in reset. A core reset drops any
