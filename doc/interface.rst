@@ -587,7 +587,11 @@ and cancels every operation in flight, so that none of them writes an entry
 or the out-bank. Both in-banks are emptied, the open out-bank tile (written
 but not closed) is dropped, closed out-bank tiles still drain, and an open
 input packet is discarded through its ``s_axis_tlast``. STATUS.ABORTED is
-set. An error stop does the same with STATUS.ERROR set instead.
+set. An error stop does the same with STATUS.ERROR set instead. Exactly, the
+stop is taken at the end of the cycle in which the core sees the abort (or in
+which decode finds the failing LOAD). In the next cycle nothing issues and the
+results that land in that cycle are still written, and every operation whose
+result or out-bank word would land later is dropped.
 
 **Writes during a run.** A write to PROGRAM, LOOP, a CHALLENGE register or
 the bundle window, and a read of the bundle window, while a program runs or
