@@ -20,11 +20,12 @@ The multiply-add of held values a, b and c gives
 
 which is the Montgomery form of the product plus c. The reduction is the
 Montgomery reduction of "A High-Speed ASIC Implementation of the RSA
-Cryptosystem" (section 3.1.2.2) with a single final subtraction: for a, b < p
-the reduced product is below 2p, so one conditional subtraction of p gives
-[0, p), and adding c < p needs one more. With p' = -p^-1 mod 2^32 =
-0x77FFFFFF, the quotient m = (a * b * p') mod 2^32 needs no multiplier,
-because p' = 15 * 2^27 - 1.
+Cryptosystem" (section 3.1.2.2). The unit reduces T = a * b + c * 2^32, which
+is the same result because c * 2^32 * R^-1 = c. By the output-bound analysis
+there, with a, b, c < p the reduced value (T + m * p) / 2^32 is below 3p, so two
+conditional subtractions of p give [0, p). With p' = -p^-1 mod 2^32 =
+0x77FFFFFF, the quotient m = (T * p') mod 2^32 needs no multiplier, because
+p' = 15 * 2^27 - 1.
 
 Add and subtract give (a + b) mod p and (a - b) mod p, canonical.
 

@@ -63,7 +63,10 @@ The multiply-add's Montgomery reduction follows "A High-Speed ASIC
 Implementation of the RSA Cryptosystem", section 3.1.2.2. Because
 p = 15 * 2^27 + 1, the constant p' = -p^-1 mod 2^32 = 15 * 2^27 - 1, so the
 quotient and its product with p are shifts and adds. Only the 31 x 31 product
-needs a multiplier, and it is split over two stages.
+needs a multiplier: radix-4 Booth partial products with c * 2^32 as one more
+row, two carry-save trees in the first stage and their merge and the low-word
+add in the second. The reduced sum is below 3p, and the last two stages each
+subtract p when needed.
 
 Stalls
 ------
