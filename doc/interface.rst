@@ -157,7 +157,7 @@ Ports
 Register file
 -------------
 
-The register file holds ``NUM_REGS`` entries of 31 bits (24 in this
+The register file holds ``NUM_REGS`` entries of 31 bits (20 in this
 build). Entries have no reset. An entry number is six bits wide in the
 bundle. Entry numbers from ``NUM_REGS`` to 63 are reserved: a write to one is
 dropped and a read of one gives zero, through the bypass too.

@@ -20,7 +20,7 @@ Data flow
    skid buffer --> in-banks 0/1 --LOAD--> memory unit            |
        |       --> subtables, read counts --GATHER--> memory unit |
        |                                      |                   |
-       |                          register file (24 x 31, 15R 9W) |
+       |                          register file (20 x 31, 15R 9W) |
        |                           |   ^ bypass from 9 results    |
        |             mac0 mac1 mac2 (8 cycles), addsub0/1 (4)     |
        |                           |                              |
@@ -83,12 +83,12 @@ clocked only on their own accesses, so their outputs hold across a freeze.
 Register file and its read budget
 ---------------------------------
 
-The register file has ``NUM_REGS`` entries of 31 bits (24 in this build, 20 to
+The register file has ``NUM_REGS`` entries of 31 bits (20 in this build, 20 to
 32 accepted), 15 read ports and 9 write ports, with a bypass from every write
 port. Decode turns every register number into registered one-hot selects one
 cycle early, including the bypass hits for the writes that land in the read
 cycle and the highest-port-wins write selects. The R stage is then an AND-OR
-tree per bit: 24 entries and 9 bypass terms, plus 8 challenge registers on a
+tree per bit: 20 entries and 9 bypass terms, plus 8 challenge registers on a
 multiply-add's port a.
 
 The read cannot take a second cycle, so its budget is one period:
@@ -109,9 +109,9 @@ The read cannot take a second cycle, so its budget is one period:
    * - left for the select fan-out and the AND-OR tree with its wires
      - 737
 
-A 41-term AND-OR is two levels of AO22 and four levels of OR or NAND-NOR, about
+A 37-term AND-OR is two levels of AO22 and four levels of OR or NAND-NOR, about
 150 ps at SS in LVT. The rest of the budget goes to wires: every entry bit
-fans out to 15 trees and every result bit to 15 trees and the 24 entries. This
+fans out to 15 trees and every result bit to 15 trees and the 20 entries. This
 is why the register file is one fenced region with the multiply-adds on its
 east side.
 
@@ -282,3 +282,49 @@ The limit is 3% per rail, about 21 mV at the typical corner's 0.7 V. With the
 nine SRAMs at 2.0 mW each and the logic at about 20 mW, the block draws about
 38 mW, or about 55 mA per rail, on about 0.02 mm2, which is why M8 and M9 are a
 full mesh.
+
+Size
+----
+
+The requirements plan about 50,000 cells and accept 20 to 32 register-file
+entries, set after the first synthesis to come nearest that size. The first
+full synthesis (ORFS, hierarchical, LVT and SLVT, ``NUM_REGS`` = 24) gave
+60,406 cells and 7,660 um2 of standard cells. The register file alone was
+21,513 cells, of which about 4,900 are buffers that synthesis adds for the
+select and data fan-outs. At 20 entries the register file scales to about
+18,300 cells and the design to about 57,000 with buffers, or about 50,000
+without them, which is the nearest to the planned size within the accepted
+range. The fold kernel needs 17 live entries, so 20 keeps its rate.
+``NUM_REGS`` is therefore 20.
+
+.. list-table:: First synthesis by module, ``NUM_REGS`` = 24
+   :header-rows: 1
+
+   * - Module
+     - Cells
+   * - register file
+     - 21,513
+   * - mac0, mac1, mac2 (each)
+     - 7,025
+   * - decode
+     - 4,139
+   * - core registers and bundle staging (host, core side)
+     - 3,561
+   * - memory unit
+     - 1,784
+   * - stream out
+     - 1,666
+   * - stream in
+     - 1,509
+   * - sequencer
+     - 1,419
+   * - addsub0, addsub1 (each)
+     - 1,293
+   * - tiles
+     - 498
+   * - AHB slave (host, fab side)
+     - 404
+   * - store
+     - 154
+   * - whole design
+     - 60,406

@@ -1,6 +1,6 @@
 // Oilfish-SCE sumcheck engine, top level
 module oilfish_sce #(
-  parameter int NUM_REGS = 24
+  parameter int NUM_REGS = 20
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -279,6 +279,8 @@ module oilfish_sce #(
     .s_axis_tready (s_axis_tready),
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tdest  (s_axis_tdest),
+    .start         (start),
+    .waiting       (waiting),
     .running       (running),
     .flush         (flush),
     .clear_sub     (clear_sub),
