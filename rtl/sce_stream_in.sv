@@ -16,6 +16,8 @@ module sce_stream_in (
   input  logic [1:0]   s_axis_tdest,
 
   // program state
+  input  logic         start,
+  input  logic         waiting,
   input  logic         running,
   input  logic         flush,
   input  logic         clear_sub,
@@ -65,6 +67,10 @@ module sce_stream_in (
 
   logic         ready_q;
   logic         take;
+  logic         run_next;
+  logic         next_known;
+  logic         next_table;
+  logic         hold_tables;
 
   logic         head_valid;
   logic [127:0] head_data;
@@ -107,6 +113,17 @@ module sce_stream_in (
   assign s_axis_tready = ready_q & ~rst;
   assign take          = s_axis_tvalid & s_axis_tready;
 
+  // table beats during a run
+  // Subtable and read-count beats must not be taken at the pins while a
+  // program runs. During a run, or when one may start in the next cycle, we
+  // raise tready only for a beat whose tdest is already known: an offer that
+  // is being held, or the next beat of a packet just taken, since tdest does
+  // not change within a packet. Any other beat is seen for a cycle first.
+  assign run_next    = running | start | (waiting & sub_loaded_q & cnt_loaded_q);
+  assign next_known  = (s_axis_tvalid & ~take) | (take & ~s_axis_tlast);
+  assign next_table  = (s_axis_tdest == 2'd1) | (s_axis_tdest == 2'd2);
+  assign hold_tables = run_next & ~(next_known & ~next_table);
+
   // skid buffer
   assign head_free       = ~head_valid | pop;
   assign skid_valid_next = (skid_valid & ~head_free) | (take & ~head_free);
@@ -117,7 +134,7 @@ module sce_stream_in (
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      ready_q    <= ~skid_valid_next;
+      ready_q    <= ~skid_valid_next & ~hold_tables;
       skid_valid <= skid_valid_next;
       if (head_free) begin
         head_valid <= skid_valid | take;
