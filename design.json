@@ -59,7 +59,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fold_small",
+      "+test=gather +seed=7",
+      "+test=collide +seed=5",
+      "+test=errors +seed=6",
+      "+test=backpressure +seed=8",
+      "+test=reset_core +seed=1",
+      "+test=reset_fab +seed=2",
+      "+test=reset_both +seed=3",
+      "+test=reset_crossing +seed=4"
     ]
   },
   "spec": "doc/interface.rst",
