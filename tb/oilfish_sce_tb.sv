@@ -143,6 +143,9 @@ module oilfish_sce_tb;
   int      fab_offsets = 10;
   int      core_offsets = 26;
 
+  // Outputs before the first reset acts are not judged.
+  bit      powered_up = 0;
+
   // random numbers
   logic [31:0] test_random_state = 32'h1;
   logic [31:0] in_random_state = 32'h2;
@@ -700,7 +703,7 @@ module oilfish_sce_tb;
     seen = {m_axis_tlast, m_axis_tdest, m_axis_tdata};
 
     // AXI4-Stream holds a beat once offered, except across a core reset.
-    if (out_hold && core_high_edges > 2 && core_rst_n) begin
+    if (out_hold && powered_up && core_high_edges > 2 && core_rst_n) begin
       if (!m_axis_tvalid) begin
         fail("m_axis_tvalid fell before its beat was taken");
       end else if (seen !== out_hold_beat) begin
@@ -711,7 +714,7 @@ module oilfish_sce_tb;
     out_hold_beat = seen;
 
     // taken at the coming rising edge
-    if (m_axis_tvalid && ready) begin
+    if (m_axis_tvalid && ready && powered_up) begin
       if (out_expect.size() == 0) begin
         fail($sformatf("unexpected stream-out beat %0d: tlast %b tdest %0d tdata %h",
                        out_received, m_axis_tlast, m_axis_tdest, m_axis_tdata));
@@ -1042,6 +1045,7 @@ module oilfish_sce_tb;
     scan_in = '0;
     wait (settings_done);
     #(2.0 * reset_min_ns + 0.013 * real'(seed % 50));
+    powered_up = 1;
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
     repeat (3) @(negedge fab_clk);
@@ -1541,15 +1545,21 @@ module oilfish_sce_tb;
 
   // backpressure: stream-out held from every cycle of a program, and table
   // beats offered during a run
-  task automatic table_beats_during_run(input int hold_cycles);
+  // Table beats offered during a run, after idle cycles or right behind the
+  // in-bank beats. A flop-driven s_axis_tready cannot refuse a beat that
+  // follows one it took, so one beat may be taken at the pins in a burst.
+  task automatic table_beats_during_run(input int hold_cycles, input bit burst);
     logic [135:0] tables [$];
     logic [31:0]  status;
     logic [31:0]  mask;
+    int           allowed;
+    int           bank_taken;
     int           taken_before;
     int           taken_at_start;
     bit           seen_running;
 
     mask = ALL_BITS;
+    allowed = burst ? 1 : 0;
     for (int i = 0; i < case_table_beats; i++) begin
       tables.push_back(case_in[i]);
     end
@@ -1567,24 +1577,36 @@ module oilfish_sce_tb;
     expect_case_outputs();
     in_first_seen = 0;
     out_ready_mode = READY_LOW;
+    bank_taken = in_taken_count[0];
+    taken_before = in_taken_count[1] + in_taken_count[2];
     ahb_write(CONTROL_ADDR, 32'h1);
     queue_beats(case_table_beats, case_bank_beats);
-    wait_input_idle(case_limit(), "in-bank beats before tables");
+    if (burst) begin
+      foreach (tables[i]) begin
+        in_queue.push_back(tables[i]);
+      end
+    end
+    wait (in_taken_count[0] - bank_taken >= case_bank_beats);
     repeat (hold_cycles) @(negedge core_clk);
+    if (!burst) begin
+      read_status(status);
+      if (!status[RUNNING]) begin
+        fail($sformatf("STATUS %h: the program ended before the tables could be offered during it", status));
+      end
+      foreach (tables[i]) begin
+        in_queue.push_back(tables[i]);
+      end
+      repeat (300) @(negedge core_clk);
+    end
     read_status(status);
     if (!status[RUNNING]) begin
-      fail($sformatf("STATUS %h: the program ended before the tables could be offered during it", status));
+      fail($sformatf("STATUS %h: the program ended with its outputs held", status));
     end
-
-    taken_before = in_taken_count[1] + in_taken_count[2];
-    foreach (tables[i]) begin
-      in_queue.push_back(tables[i]);
-    end
-    repeat (300) @(negedge core_clk);
-    if (in_taken_count[1] + in_taken_count[2] - taken_before > 1) begin
-      fail($sformatf("%0d table beats taken during a run", in_taken_count[1] + in_taken_count[2] - taken_before));
+    if (in_taken_count[1] + in_taken_count[2] - taken_before > allowed) begin
+      fail($sformatf("%0d table beats taken during a run (burst %b)", in_taken_count[1] + in_taken_count[2] - taken_before,
+                     burst));
     end else if (in_taken_count[1] + in_taken_count[2] != taken_before) begin
-      $display("note: one table beat was taken at the pins during the run and held");
+      $display("note: one table beat right behind the in-bank beats was taken at the pins during the run");
     end
     if (in_valid && s_axis_tready) begin
       fail("s_axis_tready high for a table beat during a run");
@@ -1598,7 +1620,7 @@ module oilfish_sce_tb;
       taken_at_start = in_taken_count[1] + in_taken_count[2] - taken_before;
       read_status(status);
       seen_running = status[RUNNING];
-      if (seen_running && taken_at_start > 1) begin
+      if (seen_running && taken_at_start > allowed) begin
         fail($sformatf("%0d table beats taken before STATUS still read RUNNING", taken_at_start));
         seen_running = 0;
       end
@@ -1640,7 +1662,9 @@ module oilfish_sce_tb;
     note_case_banks();
     rerun_case(10, READY_RANDOM, 70);
     note_case_banks();
-    table_beats_during_run(150);
+    table_beats_during_run(150, 1'b0);
+    note_case_banks();
+    table_beats_during_run(150, 1'b1);
     note_case_banks();
     check_idle_tiles("after stallmix");
   endtask
