@@ -180,6 +180,66 @@ module oilfish_sce_tb;
     return out_random_state % limit;
   endfunction
 
+  // BabyBear arithmetic on held values, for programs the bench writes itself
+  localparam longint unsigned MODULUS = 64'd2013265921;
+  localparam longint unsigned R_INVERSE = 64'h38400000;
+
+  function automatic logic [30:0] field_mac(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
+    longint unsigned product;
+
+    product = (longint'(a) * longint'(b)) % MODULUS;
+    product = (product * R_INVERSE) % MODULUS;
+    return 31'((product + longint'(c)) % MODULUS);
+  endfunction
+
+  function automatic logic [30:0] field_add(input logic [30:0] a, input logic [30:0] b, input bit subtract);
+    longint unsigned sum;
+
+    sum = subtract ? longint'(a) + MODULUS - longint'(b) : longint'(a) + longint'(b);
+    return 31'(sum % MODULUS);
+  endfunction
+
+  function automatic logic [30:0] random_field();
+    return 31'(longint'(random_word()) % MODULUS);
+  endfunction
+
+  // bundle slots, stage 0
+  localparam logic [5:0] ZERO_OPERAND = 6'h20;
+
+  function automatic logic [255:0] mac_slot(input int unit, input logic [5:0] a, input logic [5:0] b,
+                                            input logic [5:0] c, input logic [5:0] dst);
+    logic [255:0] bundle;
+
+    bundle = '0;
+    bundle[32 * unit +: 27] = {dst, c, b, a, 2'b00, 1'b1};
+    return bundle;
+  endfunction
+
+  function automatic logic [255:0] addsub_slot(input int unit, input bit subtract, input logic [5:0] a,
+                                               input logic [5:0] b, input logic [5:0] dst);
+    logic [255:0] bundle;
+
+    bundle = '0;
+    bundle[96 + 32 * unit +: 22] = {dst, b, a, subtract, 2'b00, 1'b1};
+    return bundle;
+  endfunction
+
+  function automatic logic [255:0] load_slot(input logic [5:0] w0_dst, input logic [5:0] w1_dst);
+    logic [255:0] bundle;
+
+    bundle = '0;
+    bundle[160 +: 18] = {w1_dst, 1'b1, w0_dst, 1'b1, 2'b00, 2'b01};
+    return bundle;
+  endfunction
+
+  function automatic logic [255:0] store_slot(input logic [5:0] a, input logic [5:0] b, input bit last);
+    logic [255:0] bundle;
+
+    bundle = '0;
+    bundle[224 +: 16] = {last, b, a, 2'b00, 1'b1};
+    return bundle;
+  endfunction
+
   // reporting
   // Failures are queued and printed by one process, which keeps each
   // caller's copy of this function to a line.
@@ -982,6 +1042,7 @@ module oilfish_sce_tb;
 
   // same program again, tables sent again when the case clears them
   task automatic rerun_case(input int gap_pct, input int ready_mode, input int ready_pct);
+    in_gap_pct = gap_pct;
     if (case_regs[14] != 0) begin
       ahb_write(TABLES_ADDR, case_regs[14]);
       queue_beats(0, case_table_beats);
@@ -1206,8 +1267,10 @@ module oilfish_sce_tb;
     if (status[ABORTED]) begin
       fail("START did not clear ABORTED");
     end
+    in_gap_pct = 20;
     queue_beats(0, case_table_beats);
     wait_input_idle(case_limit(), "tables sent during a wait");
+    in_gap_pct = 0;
     queue_beats(case_table_beats, case_bank_beats);
     wait_input_idle(case_limit(), "gather_odd operands after a wait");
     wait_outputs_done(case_limit(), "gather_odd after a wait");
@@ -1219,6 +1282,61 @@ module oilfish_sce_tb;
   endtask
 
   // collide: write-port priority, bypass and latencies, also under stalls
+  task automatic write_bundle(input int index, input logic [255:0] bundle);
+    for (int j = 0; j < bundle_words; j++) begin
+      ahb_write(BUNDLE_ADDR + 12'(32 * index + 4 * j), bundle[32 * j +: 32]);
+    end
+  endtask
+
+  // The last bundle of a program issues a multiply-add and an add, whose
+  // results land 8 and 4 cycles after it. A second program stores them.
+  task automatic program_end_results();
+    logic [30:0]  values [4];
+    logic [30:0]  challenge;
+    logic [63:0]  words [2];
+    logic [31:0]  status;
+
+    for (int i = 0; i < 4; i++) begin
+      values[i] = random_field();
+    end
+    challenge = random_field();
+
+    // writer: LOAD two words, wait, then the last bundle
+    ahb_write(PROGRAM_ADDR, 32'h0008_0000);
+    ahb_write(LOOP_ADDR, 32'h1);
+    ahb_write(CHALLENGE_ADDR, {1'b0, challenge});
+    write_bundle(0, load_slot(6'd1, 6'd2));
+    write_bundle(1, load_slot(6'd5, 6'd6));
+    for (int i = 2; i < 8; i++) begin
+      write_bundle(i, '0);
+    end
+    write_bundle(8, mac_slot(0, 6'd1, 6'd2, ZERO_OPERAND, 6'd3) | mac_slot(1, ZERO_OPERAND, 6'd5, 6'd6, 6'd7)
+                    | addsub_slot(0, 1'b0, 6'd1, 6'd2, 6'd4) | addsub_slot(1, 1'b1, 6'd5, 6'd6, 6'd8));
+    in_queue.push_back({5'b0, 1'b1, 2'd0, 1'b0, values[3], 1'b0, values[2], 1'b0, values[1], 1'b0, values[0]});
+    wait_input_idle(1000, "writer tile");
+    ahb_write(CONTROL_ADDR, 32'h1);
+    wait_program_end(status, 100);
+    if (status[RUNNING] || !status[DONE] || status[ERROR] || status[ABORTED]) begin
+      fail($sformatf("STATUS %h after the writer program", status));
+    end
+    bank_parity = (bank_parity + 1) % 2;
+
+    // reader: two STOREs close one tile
+    ahb_write(PROGRAM_ADDR, 32'h0001_0000);
+    write_bundle(0, store_slot(6'd3, 6'd4, 1'b0));
+    write_bundle(1, store_slot(6'd7, 6'd8, 1'b1));
+    words[0] = {1'b0, field_add(values[0], values[1], 1'b0), 1'b0, field_mac(values[0], values[1], 31'd0)};
+    words[1] = {1'b0, field_add(values[2], values[3], 1'b1), 1'b0, field_mac(challenge, values[2], values[3])};
+    out_expect.delete();
+    out_expect.push_back({5'b0, 1'b1, 2'd0, words[1], words[0]});
+    ahb_write(CONTROL_ADDR, 32'h1);
+    wait_outputs_done(2000, "results of a program's last bundle");
+    wait_program_end(status, 100);
+    if (status[RUNNING] || !status[DONE] || status[ERROR]) begin
+      fail($sformatf("STATUS %h after the reader program", status));
+    end
+  endtask
+
   task automatic test_collide();
     run_case("collide", 1, 0, READY_HIGH, 100);
     note_case_banks();
@@ -1228,7 +1346,8 @@ module oilfish_sce_tb;
     note_case_banks();
     rerun_case(35, READY_RANDOM, 40);
     note_case_banks();
-    check_idle_tiles("after collide and latency");
+    program_end_results();
+    check_idle_tiles("after collide, latency and the program-end results");
   endtask
 
   // errors
