@@ -1631,6 +1631,74 @@ module oilfish_sce_tb;
     $display("abort with %0d beats in and %0d beats drained", in_taken_count[0], drained);
   endtask
 
+  // Known values in entries 0 to 19, then a program with a result for each
+  // of them in flight when a LOAD freezes, an abort, and a program that
+  // stores every entry. Each result would land two or more issued cycles
+  // after the freeze, so the abort must drop it.
+  task automatic abort_cancels_results();
+    logic [30:0]  values [20];
+    logic [255:0] bundle;
+    logic [63:0]  words [10];
+    logic [31:0]  status;
+    int           entry;
+
+    for (int i = 0; i < 20; i++) begin
+      values[i] = random_field();
+    end
+
+    // writer: ten LOADs
+    ahb_write(PROGRAM_ADDR, 32'h0009_0000);
+    ahb_write(LOOP_ADDR, 32'h1);
+    for (int i = 0; i < 10; i++) begin
+      write_bundle(i, load_slot(6'(2 * i), 6'(2 * i + 1)));
+    end
+    for (int i = 0; i < 5; i++) begin
+      in_queue.push_back({5'b0, i == 4, 2'd0, 1'b0, values[4 * i + 3], 1'b0, values[4 * i + 2], 1'b0, values[4 * i + 1],
+                          1'b0, values[4 * i]});
+    end
+    wait_input_idle(1000, "writer tile");
+    ahb_write(CONTROL_ADDR, 32'h1);
+    wait_program_end(status, 100);
+
+    // victim: results for every entry, then a LOAD with no tile
+    ahb_write(PROGRAM_ADDR, 32'h0006_0000);
+    entry = 0;
+    for (int i = 0; i < 6; i++) begin
+      bundle = '0;
+      for (int unit = 0; unit < 3; unit++) begin
+        bundle = bundle | mac_slot(unit, 6'd0, 6'd1, ZERO_OPERAND, 6'(entry % 20));
+        entry++;
+      end
+      if (i >= 4) begin
+        bundle = bundle | addsub_slot(0, 1'b0, 6'd2, 6'd3, 6'(entry % 20)) | addsub_slot(1, 1'b1, 6'd4, 6'd5, 6'(entry % 20 + 1));
+        entry += 2;
+      end
+      write_bundle(i, bundle);
+    end
+    write_bundle(6, load_slot(6'd0, 6'd1));
+    ahb_write(CONTROL_ADDR, 32'h1);
+    wait_status_bit(STALLED, 1'b1, 40, status);
+    ahb_write(CONTROL_ADDR, 32'h2);
+    wait_program_end(status, 100);
+    if (!status[ABORTED]) begin
+      fail($sformatf("STATUS %h after aborting a program frozen on a LOAD", status));
+    end
+
+    // reader: every entry as it was before the victim
+    ahb_write(PROGRAM_ADDR, 32'h0009_0000);
+    for (int i = 0; i < 10; i++) begin
+      write_bundle(i, store_slot(6'(2 * i), 6'(2 * i + 1), i == 9));
+      words[i] = {1'b0, values[2 * i + 1], 1'b0, values[2 * i]};
+    end
+    out_expect.delete();
+    for (int i = 0; i < 5; i++) begin
+      out_expect.push_back({5'b0, i == 4, 2'd0, words[2 * i + 1], words[2 * i]});
+    end
+    ahb_write(CONTROL_ADDR, 32'h1);
+    wait_outputs_done(2000, "entries after an abort");
+    wait_program_end(status, 100);
+  endtask
+
   task automatic test_errors();
     logic [31:0] status;
     int          span;
@@ -1657,6 +1725,7 @@ module oilfish_sce_tb;
     abort_mid_program(span);
     abort_mid_program(span);
     abort_with_closed_tiles();
+    abort_cancels_results();
 
     // a new program on a new packet
     run_case("fold_64", 1, 0, READY_HIGH, 100);
