@@ -1631,50 +1631,83 @@ module oilfish_sce_tb;
     $display("abort with %0d beats in and %0d beats drained", in_taken_count[0], drained);
   endtask
 
-  // Known values in entries 0 to 19, then a program with a result for each
-  // of them in flight when a LOAD freezes, an abort, and a program that
-  // stores every entry. Each result would land two or more issued cycles
-  // after the freeze, so the abort must drop it.
-  task automatic abort_cancels_results();
-    logic [30:0]  values [20];
-    logic [255:0] bundle;
-    logic [63:0]  words [10];
-    logic [31:0]  status;
-    int           entry;
+  // Entries 0 to 19 exist at every NUM_REGS the plan accepts.
+  int entries = 20;
 
-    for (int i = 0; i < 20; i++) begin
-      values[i] = random_field();
-    end
+  // ten LOADs put known values into entries 0 to 19
+  task automatic load_known_entries(input logic [30:0] values [20]);
+    logic [31:0] status;
 
-    // writer: ten LOADs
     ahb_write(PROGRAM_ADDR, 32'h0009_0000);
     ahb_write(LOOP_ADDR, 32'h1);
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < entries / 2; i++) begin
       write_bundle(i, load_slot(6'(2 * i), 6'(2 * i + 1)));
     end
-    for (int i = 0; i < 5; i++) begin
-      in_queue.push_back({5'b0, i == 4, 2'd0, 1'b0, values[4 * i + 3], 1'b0, values[4 * i + 2], 1'b0, values[4 * i + 1],
-                          1'b0, values[4 * i]});
+    for (int i = 0; i < entries / 4; i++) begin
+      in_queue.push_back({5'b0, i == entries / 4 - 1, 2'd0, 1'b0, values[4 * i + 3], 1'b0, values[4 * i + 2],
+                          1'b0, values[4 * i + 1], 1'b0, values[4 * i]});
     end
-    wait_input_idle(1000, "writer tile");
+    wait_input_idle(1000, "tile of known entries");
     ahb_write(CONTROL_ADDR, 32'h1);
     wait_program_end(status, 100);
+    if (status[9:0] & 10'h387) begin
+      fail($sformatf("STATUS %h after loading known entries", status));
+    end
+  endtask
 
-    // victim: results for every entry, then a LOAD with no tile
-    ahb_write(PROGRAM_ADDR, 32'h0006_0000);
+  // ten STOREs give entries 0 to 19 in one tile
+  task automatic check_entries(input logic [30:0] values [20], input string when);
+    logic [63:0] words [10];
+    logic [31:0] status;
+
+    ahb_write(PROGRAM_ADDR, 32'h0009_0000);
+    for (int i = 0; i < entries / 2; i++) begin
+      write_bundle(i, store_slot(6'(2 * i), 6'(2 * i + 1), i == entries / 2 - 1));
+      words[i] = {1'b0, values[2 * i + 1], 1'b0, values[2 * i]};
+    end
+    out_expect.delete();
+    for (int i = 0; i < entries / 4; i++) begin
+      out_expect.push_back({5'b0, i == entries / 4 - 1, 2'd0, words[2 * i + 1], words[2 * i]});
+    end
+    ahb_write(CONTROL_ADDR, 32'h1);
+    wait_outputs_done(2000, {"entries ", when});
+    wait_program_end(status, 100);
+  endtask
+
+  // six bundles from first_bundle with a multiply-add for every entry and
+  // add/subtracts in the last two
+  task automatic write_result_bundles(input int first_bundle);
+    logic [255:0] bundle;
+    int           entry;
+
     entry = 0;
     for (int i = 0; i < 6; i++) begin
       bundle = '0;
       for (int unit = 0; unit < 3; unit++) begin
-        bundle = bundle | mac_slot(unit, 6'd0, 6'd1, ZERO_OPERAND, 6'(entry % 20));
+        bundle = bundle | mac_slot(unit, 6'd0, 6'd1, ZERO_OPERAND, 6'(entry % entries));
         entry++;
       end
       if (i >= 4) begin
-        bundle = bundle | addsub_slot(0, 1'b0, 6'd2, 6'd3, 6'(entry % 20)) | addsub_slot(1, 1'b1, 6'd4, 6'd5, 6'(entry % 20 + 1));
+        bundle = bundle | addsub_slot(0, 1'b0, 6'd2, 6'd3, 6'(entry % entries))
+                 | addsub_slot(1, 1'b1, 6'd4, 6'd5, 6'((entry + 1) % entries));
         entry += 2;
       end
-      write_bundle(i, bundle);
+      write_bundle(first_bundle + i, bundle);
     end
+  endtask
+
+  // A result for every entry in flight when a LOAD freezes, then an abort.
+  // Each result would land two or more issued cycles after the freeze.
+  task automatic abort_cancels_results();
+    logic [30:0] values [20];
+    logic [31:0] status;
+
+    for (int i = 0; i < entries; i++) begin
+      values[i] = random_field();
+    end
+    load_known_entries(values);
+    ahb_write(PROGRAM_ADDR, 32'h0006_0000);
+    write_result_bundles(0);
     write_bundle(6, load_slot(6'd0, 6'd1));
     ahb_write(CONTROL_ADDR, 32'h1);
     wait_status_bit(STALLED, 1'b1, 40, status);
@@ -1683,20 +1716,41 @@ module oilfish_sce_tb;
     if (!status[ABORTED]) begin
       fail($sformatf("STATUS %h after aborting a program frozen on a LOAD", status));
     end
+    check_entries(values, "after an abort");
+  endtask
 
-    // reader: every entry as it was before the victim
-    ahb_write(PROGRAM_ADDR, 32'h0009_0000);
-    for (int i = 0; i < 10; i++) begin
-      write_bundle(i, store_slot(6'(2 * i), 6'(2 * i + 1), i == 9));
-      words[i] = {1'b0, values[2 * i + 1], 1'b0, values[2 * i]};
+  // Two LOADs empty a short tile, six bundles issue a result for every
+  // entry, and the next LOAD stops the program with ERRCODE 1. The stop is
+  // taken when that LOAD is decoded and every result would land two or
+  // more cycles after it, so only the two LOADs write their entries.
+  task automatic error_stop_cancels_results();
+    logic [30:0] values [20];
+    logic [30:0] tile [4];
+    logic [31:0] status;
+
+    for (int i = 0; i < entries; i++) begin
+      values[i] = random_field();
     end
-    out_expect.delete();
-    for (int i = 0; i < 5; i++) begin
-      out_expect.push_back({5'b0, i == 4, 2'd0, words[2 * i + 1], words[2 * i]});
+    for (int i = 0; i < 4; i++) begin
+      tile[i] = random_field();
     end
+    load_known_entries(values);
+    ahb_write(PROGRAM_ADDR, 32'h0008_0000);
+    write_bundle(0, load_slot(6'd0, 6'd1));
+    write_bundle(1, load_slot(6'd2, 6'd3));
+    write_result_bundles(2);
+    write_bundle(8, load_slot(6'd4, 6'd5));
+    in_queue.push_back({5'b0, 1'b1, 2'd0, 1'b0, tile[3], 1'b0, tile[2], 1'b0, tile[1], 1'b0, tile[0]});
+    wait_input_idle(1000, "short tile");
     ahb_write(CONTROL_ADDR, 32'h1);
-    wait_outputs_done(2000, "entries after an abort");
     wait_program_end(status, 100);
+    if (!status[ERROR] || status[9:8] != 2'd1 || status[DONE]) begin
+      fail($sformatf("STATUS %h after a LOAD past a short tile: ERROR with ERRCODE 1 expected", status));
+    end
+    for (int i = 0; i < 4; i++) begin
+      values[i] = tile[i];
+    end
+    check_entries(values, "after an error stop");
   endtask
 
   task automatic test_errors();
@@ -1726,6 +1780,7 @@ module oilfish_sce_tb;
     abort_mid_program(span);
     abort_with_closed_tiles();
     abort_cancels_results();
+    error_stop_cancels_results();
 
     // a new program on a new packet
     run_case("fold_64", 1, 0, READY_HIGH, 100);
