@@ -413,8 +413,9 @@ the kernel only in the final pass of its stage, p = N - 1 + s. With N = 0 no
 kernel slot is issued.
 
 Bundles are issued one per cycle, in order, unless the compute side is
-frozen. The program needs KSTART <= KEND <= PEND; a START with any other
-setting sets STATUS.ERROR with ERRCODE 2 and runs nothing.
+frozen. The program needs KSTART <= KEND <= PEND. A START with any other
+setting sets STATUS.ERROR with ERRCODE 2, runs nothing and leaves the tiles and
+the streams as they were.
 
 The program ends when bundle PEND has issued and all its operations have
 completed (8 issued cycles later). STATUS.RUNNING then falls and STATUS.DONE
@@ -580,15 +581,18 @@ Other addresses read as zero and ignore writes, with an OKAY response.
 
 **Start.** Writing CONTROL.START while no program is running clears DONE,
 ERROR, ERRCODE and ABORTED and starts the program. If PROGRAM.NEEDS_TABLES is
-set, the program first waits, with STATUS.WAITING set, until both
-SUB_LOADED and CNT_LOADED are set. START during a run is ignored.
+set, the program first waits, with STATUS.WAITING set and RUNNING clear, until
+both SUB_LOADED and CNT_LOADED are set. If both are already set it starts at
+once without raising WAITING. START during a run or a wait is ignored.
 
 **Abort.** Writing CONTROL.ABORT during a run or a wait stops issue at once
 and cancels every operation in flight, so that none of them writes an entry
 or the out-bank. Both in-banks are emptied, the open out-bank tile (written
 but not closed) is dropped, closed out-bank tiles still drain, and an open
 input packet is discarded through its ``s_axis_tlast``. STATUS.ABORTED is
-set. An error stop does the same with STATUS.ERROR set instead. Exactly, the
+set. An error stop does the same with STATUS.ERROR set instead. Afterwards
+the next in-bank tile is filled into in-bank 0 and the next LOAD reads it
+there, and the out-bank tiles keep their order. Exactly, the
 stop is taken at the end of the cycle in which the core sees the abort (or in
 which decode finds the failing LOAD). In the next cycle nothing issues and the
 results that land in that cycle are still written, and every operation whose
