@@ -521,7 +521,9 @@ as AHB-Lite gives it.
 
 Registers from 0x010 up are in the core clock domain. Each access to them
 crosses by a four-phase request and acknowledge with the address and data
-held, and takes roughly three fab_clk and four core_clk cycles. While the
+held. At 400 MHz and 1.125 GHz a read has four wait states and a write five,
+and a bundle-window read one or two more. ID and FAB_STATUS have one wait
+state. While the
 core is in reset, or until FAB_STATUS.CORE_READY reads 1, every access to
 them gets an ERROR response.
 
