@@ -68,7 +68,8 @@
       "+test=reset_core +seed=1",
       "+test=reset_fab +seed=2",
       "+test=reset_both +seed=3",
-      "+test=reset_crossing +seed=4"
+      "+test=reset_crossing +seed=4",
+      "+test=regfile +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

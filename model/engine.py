@@ -79,6 +79,59 @@ class Result:
     stores: int = 0
     load_events: list = field(default_factory=list)
     store_events: list = field(default_factory=list)
+    trace: object = None
+
+
+@dataclass
+class Read:
+    """One register-file read by an issued operation."""
+    cycle: int
+    port: int
+    entry: int
+    value: int
+    source: int
+    op: int
+    bypass: object = None
+    masked: bool = False
+
+
+@dataclass
+class Landing:
+    """The writes that land on one entry in one cycle; the highest port wins."""
+    cycle: int
+    entry: int
+    values: dict
+    source: int
+    ops: dict
+
+
+@dataclass
+class Trace:
+    """Register-file traffic of one run, with the data flow from reads to stored words."""
+    reads: list = field(default_factory=list)
+    landings: list = field(default_factory=list)
+    op_cycles: list = field(default_factory=list)
+    op_stores: list = field(default_factory=list)
+    op_results: dict = field(default_factory=dict)
+
+    def new_op(self, cycle, store=False):
+        self.op_cycles.append(cycle)
+        self.op_stores.append(store)
+        return len(self.op_cycles) - 1
+
+    def observed_ops(self):
+        """Operations whose result reaches a stored word, masking by arithmetic aside."""
+        readers = defaultdict(list)
+        for read in self.reads:
+            if not read.masked:
+                readers[read.source].append(read.op)
+        observed = [False] * len(self.op_cycles)
+        for op in sorted(range(len(self.op_cycles)), key=lambda n: -self.op_cycles[n]):
+            if self.op_stores[op]:
+                observed[op] = True
+            elif op in self.op_results:
+                observed[op] = any(observed[reader] for reader in readers[self.op_results[op]])
+        return observed
 
 
 def slot_value(word, slot):
@@ -112,6 +165,7 @@ class Engine:
         self.filling = []
         self.out_tile = None
         self.out_beats = []
+        self.tracing = False
 
     # host side
 
@@ -225,19 +279,46 @@ class Run:
         self.result = Result(beats=[], status=0)
         self.reads = defaultdict(list)
         self.writes = defaultdict(list)
+        self.trace = Trace() if engine.tracing else None
+        self.sources = {}
+        self.landed = {}
+        self.op = None
 
     def schedule(self, cycle, port, entry, value):
-        self.pending[cycle].append((port, entry, value))
+        self.pending[cycle].append((port, entry, value, self.op))
 
     def land(self, cycle):
         engine = self.engine
-        for port, entry, value in sorted(self.pending.pop(cycle, []), key=lambda write: write[0]):
+        self.landed = {}
+        for port, entry, value, op in sorted(self.pending.pop(cycle, []), key=lambda write: write[0]):
             if entry < engine.num_regs:
                 engine.entries[entry] = value
                 self.writes[entry].append(cycle)
                 self.result.entries_used.add(entry)
+                if self.trace is not None:
+                    landing = self.landed.setdefault(entry, Landing(cycle, entry, {}, None, {}))
+                    landing.values[port] = value
+                    landing.ops[port] = op
+        if self.trace is not None:
+            for entry, landing in self.landed.items():
+                landing.source = len(self.trace.landings)
+                self.sources[entry] = landing.source
+                self.trace.op_results[landing.ops[max(landing.values)]] = landing.source
+                self.trace.landings.append(landing)
         if cycle in self.lane_pending:
             engine.lane = self.lane_pending.pop(cycle)
+
+    def begin_op(self, cycle, store=False):
+        if self.trace is not None:
+            self.op = self.trace.new_op(cycle, store)
+
+    def trace_read(self, cycle, port, entry, value, code_is_entry=True, partner=None):
+        """Notes a register-file read on one read port; partner is the other factor of a product."""
+        if self.trace is None or not code_is_entry or entry >= self.engine.num_regs:
+            return
+        landing = self.landed.get(entry)
+        self.trace.reads.append(Read(cycle, port, entry, value, self.sources.get(entry), self.op,
+                                     bypass=landing, masked=partner == 0))
 
     def note_read(self, cycle, entry, code_is_entry=True):
         if code_is_entry and entry < self.engine.num_regs:
@@ -267,6 +348,7 @@ class Run:
         result.status = DONE | engine.loaded_bits()
         result.beats = engine.out_beats[base:]
         result.open_out_words = len(engine.out_tile.words) if engine.out_tile else 0
+        result.trace = self.trace
         self.liveness()
         return result
 
@@ -304,6 +386,10 @@ class Run:
             self.note_read(cycle, slot.a, not slot.a & CHALLENGE_FLAG)
             self.note_read(cycle, slot.b)
             self.note_read(cycle, slot.c, not slot.c & CHALLENGE_FLAG)
+            self.begin_op(cycle)
+            self.trace_read(cycle, 3 * k, slot.a, a, not slot.a & CHALLENGE_FLAG, partner=b)
+            self.trace_read(cycle, 3 * k + 1, slot.b, b, partner=a)
+            self.trace_read(cycle, 3 * k + 2, slot.c, c, not slot.c & CHALLENGE_FLAG)
             self.schedule(cycle + MAC_LATENCY, MAC_PORT + k, slot.dst, self.arithmetic(mac, a, b, c))
 
         for k, slot in enumerate(bundle.addsubs):
@@ -312,10 +398,14 @@ class Run:
             a, b = engine.read(slot.a), engine.read(slot.b)
             self.note_read(cycle, slot.a)
             self.note_read(cycle, slot.b)
+            self.begin_op(cycle)
+            self.trace_read(cycle, 9 + 2 * k, slot.a, a)
+            self.trace_read(cycle, 10 + 2 * k, slot.b, b)
             function = sub if slot.subtract else add
             self.schedule(cycle + ADDSUB_LATENCY, ADDSUB_PORT + k, slot.dst, self.arithmetic(function, a, b))
 
         if memory is not None and enabled(memory.stage, kernel_pass, count):
+            self.begin_op(cycle)
             if memory.op == LOAD:
                 self.load(cycle, memory)
             elif memory.op == GATHER:
@@ -326,6 +416,9 @@ class Run:
             low, high = engine.read(slot.a), engine.read(slot.b)
             self.note_read(cycle, slot.a)
             self.note_read(cycle, slot.b)
+            self.begin_op(cycle, store=True)
+            self.trace_read(cycle, 13, slot.a, low)
+            self.trace_read(cycle, 14, slot.b, high)
             if low is None or high is None:
                 raise ModelError(f"STORE at cycle {cycle} reads an unknown value")
             last = slot.last and last_honoured(slot.stage, kernel_pass, count)

@@ -771,6 +771,147 @@ def collide_program(challenges):
     return straight_program(t.bundles(), needs_tables=True, challenges=list(challenges), name="collide")
 
 
+# register-file sweeps
+
+SWEEP_PERIOD = SAFE_ENTRIES
+SWEEP_KSTART = 15
+SWEEP_LOADS = (11, 12, 15, 18)
+
+
+def entry_load_bundles(count):
+    """LOADs of entries 0 to 19 in the first ten bundles, then empty bundles up to count."""
+    bundles = [Bundle() for _ in range(count)]
+    for j in range(SAFE_ENTRIES // 2):
+        bundles[j].memory = Memory(op=LOAD, writes=(2 * j, 2 * j + 1, None, None))
+    return bundles
+
+
+def sweep_program(read_entry, land_entry, passes, name):
+    """A kernel of SWEEP_PERIOD bundles in which every unit and the store issue in every bundle.
+
+    Bundle i reads entry read_entry(i, port) on every read port, and a result of write
+    port p landing in kernel position i goes to land_entry(i, p). The memory slot
+    LOADs a fresh lane word at the SWEEP_LOADS positions and GATHERs with all four
+    writes elsewhere. Entries are loaded first and dumped by ten STOREs at the end."""
+    period = SWEEP_PERIOD
+    kernel = [Bundle() for _ in range(period)]
+    for i, bundle in enumerate(kernel):
+        def reads(port):
+            return read_entry(i, port)
+        for k in range(3):
+            bundle.macs[k] = Mac(a=reads(3 * k), b=reads(3 * k + 1), c=reads(3 * k + 2),
+                                 dst=land_entry((i + MAC_LATENCY) % period, k))
+        for k in range(2):
+            bundle.addsubs[k] = AddSub(a=reads(9 + 2 * k), b=reads(10 + 2 * k),
+                                       dst=land_entry((i + ADDSUB_LATENCY) % period, 3 + k),
+                                       subtract=(i + k) % 2 == 1)
+        landing = (i + MEMORY_LATENCY) % period
+        if i in SWEEP_LOADS:
+            bundle.memory = Memory(op=LOAD, writes=(land_entry(landing, 5), land_entry(landing, 6), None, None))
+        else:
+            bundle.memory = Memory(op=GATHER, writes=tuple(land_entry(landing, 5 + n) for n in range(4)),
+                                   half=i % 2, lane=(i // 2) % 2)
+        bundle.store = Store(a=reads(13), b=reads(14))
+
+    prologue = entry_load_bundles(SWEEP_KSTART)
+    epilogue = [Bundle() for _ in range(MAC_LATENCY)]
+    for j in range(SAFE_ENTRIES // 2):
+        epilogue.append(Bundle(store=Store(a=2 * j, b=2 * j + 1, last=j == SAFE_ENTRIES // 2 - 1)))
+    bundles = prologue + kernel + epilogue
+    return Program(bundles=bundles, kstart=SWEEP_KSTART, kend=SWEEP_KSTART + period - 1,
+                   pend=len(bundles) - 1, stages=0, count=passes, needs_tables=True, name=name)
+
+
+# Read shifts of the flop sweep by read port. Results land on the entries
+# 0, 2, ..., 16 places ahead of the position, which no port reads in that
+# cycle, and each is read by the ports one place behind in the next cycle.
+FLOP_READ_SHIFTS = (1, 3, 5, 7, 9, 11, 13, 15, 17, 19, 18, 1, 5, 19, 9)
+
+
+def flop_sweep_program(passes):
+    """Every entry read through every read port from its flops, and written by every unit port."""
+    return sweep_program(lambda i, port: (i + FLOP_READ_SHIFTS[port]) % SWEEP_PERIOD,
+                         lambda i, port: (i + 2 * port) % SWEEP_PERIOD, passes, "flop_sweep")
+
+
+def bypass_sweep_program(passes):
+    """Every result read through the bypass on every read port in its landing cycle.
+
+    Read port r reads the entry r places ahead of the position, and write port p lands
+    on the entry that read port (p + i) mod 15 reads in that cycle."""
+    return sweep_program(lambda i, port: (i + port) % SWEEP_PERIOD,
+                         lambda i, port: (i + (port + i) % 15) % SWEEP_PERIOD, passes, "bypass_sweep")
+
+
+COLLIDE_FIRST = 23
+COLLIDE_SPARES = (7, 12)
+
+
+def collide_all_program():
+    """All nine write ports land on entry j in cycle 23 + j, for j = 0 to 19.
+
+    A STORE reads the entry through the bypass in its landing cycle and from its flops
+    in the next one. Two more collisions are read on every read port in their landing
+    cycle, and those results are stored."""
+    length = COLLIDE_FIRST + SAFE_ENTRIES + len(COLLIDE_SPARES) + 16
+    bundles = entry_load_bundles(length)
+    targets = list(range(SAFE_ENTRIES)) + list(COLLIDE_SPARES)
+    for j, entry in enumerate(targets):
+        landing = COLLIDE_FIRST + j
+        for k in range(3):
+            bundles[landing - MAC_LATENCY].macs[k] = Mac(a=(3 * k + j) % SAFE_ENTRIES, b=(3 * k + j + 1) % SAFE_ENTRIES,
+                                                          c=(3 * k + j + 2) % SAFE_ENTRIES, dst=entry)
+        for k in range(2):
+            bundles[landing - ADDSUB_LATENCY].addsubs[k] = AddSub(a=(j + 4 * k + 9) % SAFE_ENTRIES,
+                                                                  b=(j + 4 * k + 11) % SAFE_ENTRIES,
+                                                                  dst=entry, subtract=k == 1)
+        bundles[landing - MEMORY_LATENCY].memory = Memory(op=GATHER, writes=(entry,) * 4, half=j % 2,
+                                                          lane=(j // 2) % 2)
+    for j in range(SAFE_ENTRIES + 1):
+        bundles[COLLIDE_FIRST + j].store = Store(a=targets[j], b=targets[j - 1] if j else targets[0])
+
+    # every read port on the spare collisions, results on entries already checked
+    results = iter(range(10))
+    stored = []
+    for j, entry in enumerate(COLLIDE_SPARES):
+        cycle = COLLIDE_FIRST + SAFE_ENTRIES + j
+        bundle = bundles[cycle]
+        for k in range(3):
+            destination = next(results)
+            bundle.macs[k] = Mac(a=entry, b=entry, c=entry, dst=destination)
+            stored.append((cycle + MAC_LATENCY, destination))
+        for k in range(2):
+            destination = next(results)
+            bundle.addsubs[k] = AddSub(a=entry, b=entry, dst=destination, subtract=k == 1)
+            stored.append((cycle + ADDSUB_LATENCY, destination))
+    bundles[COLLIDE_FIRST + SAFE_ENTRIES + 1].store = Store(a=COLLIDE_SPARES[1], b=COLLIDE_SPARES[0])
+    cycle = max(time for time, _ in stored) + 1
+    stored.sort()
+    for index in range(0, len(stored), 2):
+        bundles[cycle].store = Store(a=stored[index][1], b=stored[index + 1][1], last=index + 2 == len(stored))
+        cycle += 1
+    bundles = bundles[:cycle]
+    return straight_program(bundles, needs_tables=True, name="collide_all")
+
+
+HELD_END_PASSES = 250
+
+
+def held_end_program():
+    """A one-word tile, then a STORE in every cycle into the other out-bank, closed at the end.
+
+    No STORE goes to a tile that waits to drain, so the program never freezes, even
+    with the first tile held at the pins."""
+    bundles = [Bundle(memory=Memory(op=LOAD, writes=(2 * w, 2 * w + 1, None, None))) for w in range(2)]
+    bundles += [Bundle() for _ in range(MEMORY_LATENCY + 3)]
+    kernel = MEMORY_LATENCY + 3
+    bundles[kernel - 1].store = Store(a=0, b=1, last=True)
+    bundles[kernel].store = Store(a=1, b=2)
+    bundles[kernel + 1].store = Store(a=3, b=0, last=True)
+    return Program(bundles=bundles, kstart=kernel, kend=kernel, pend=kernel + 1, stages=0,
+                   count=HELD_END_PASSES, name="held_end")
+
+
 # reports
 
 UNIT_COLUMNS = ("mac0", "mac1", "mac2", "addsub0", "addsub1", "memory", "store")

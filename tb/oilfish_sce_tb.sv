@@ -232,6 +232,16 @@ module oilfish_sce_tb;
     return bundle;
   endfunction
 
+  function automatic logic [255:0] gather_slot(input bit half, input bit lane, input logic [5:0] w0_dst,
+                                               input logic [5:0] w1_dst, input logic [5:0] w2_dst,
+                                               input logic [5:0] w3_dst);
+    logic [255:0] bundle;
+
+    bundle = '0;
+    bundle[160 +: 34] = {lane, half, w3_dst, 1'b1, w2_dst, 1'b1, w1_dst, 1'b1, w0_dst, 1'b1, 2'b00, 2'b10};
+    return bundle;
+  endfunction
+
   function automatic logic [255:0] store_slot(input logic [5:0] a, input logic [5:0] b, input bit last);
     logic [255:0] bundle;
 
@@ -1350,6 +1360,23 @@ module oilfish_sce_tb;
     check_idle_tiles("after collide, latency and the program-end results");
   endtask
 
+  // regfile: every entry through every read port from its flops, every
+  // result through the bypass on every read port, and all nine write ports
+  // landing on one entry, with reruns under gaps and back-pressure, which
+  // freeze the program with every unit busy
+  task automatic test_regfile();
+    string sweeps [3] = '{"flop_sweep", "bypass_sweep", "collide_all"};
+
+    foreach (sweeps[i]) begin
+      run_case(sweeps[i], 1, 0, READY_HIGH, 100);
+      note_case_banks();
+      check_idle_tiles({"after ", sweeps[i]});
+      rerun_case(20, READY_RANDOM, 30 + 20 * i);
+      note_case_banks();
+    end
+    check_idle_tiles("after the register-file sweeps");
+  endtask
+
   // errors
   task automatic check_access_errors();
     logic [31:0]  known;
@@ -1877,6 +1904,39 @@ module oilfish_sce_tb;
     end
   endtask
 
+  // A one-word out tile, held at the pins, then a STORE in every cycle into
+  // the other bank. With its in-bank tile closed before START the program
+  // has no reason to freeze, so STALLED must read 0 throughout, and it ends
+  // with both tiles waiting to drain.
+  task automatic program_end_with_tiles_held();
+    logic [31:0] status;
+    int          reads;
+
+    prepare_case("held_end", 1);
+    expect_case_outputs();
+    in_first_seen = 0;
+    out_ready_mode = READY_LOW;
+    queue_beats(case_table_beats, case_bank_beats);
+    wait_input_idle(case_limit(), "held_end in-bank beats");
+    ahb_write(CONTROL_ADDR, 32'h1);
+    reads = 0;
+    do begin
+      read_status(status);
+      reads++;
+      if (status[STALLED]) begin
+        fail($sformatf("STATUS %h: STALLED with no LOAD waiting and no STORE to an undrained tile", status));
+        break;
+      end
+    end while ((status[RUNNING] || status[WAITING]) && reads < 200);
+    $display("held_end: %0d STATUS reads during the run", reads);
+    wait_program_end(status, 100);
+    check_final_status(status, ~32'h30);
+    ahb_expect(TILES_ADDR, 32'h0C, 32'h0C, "TILES with both tiles of an ended program held");
+    out_ready_mode = READY_HIGH;
+    wait_outputs_done(case_limit(), "held_end after the program ended");
+    note_case_banks();
+  endtask
+
   task automatic test_backpressure();
     longint first_out;
     longint last_out;
@@ -1910,6 +1970,8 @@ module oilfish_sce_tb;
     table_beats_during_run(150, 1'b1);
     note_case_banks();
     check_idle_tiles("after stallmix");
+    program_end_with_tiles_held();
+    check_idle_tiles("after held_end");
   endtask
 
   // resets
@@ -2078,6 +2140,56 @@ module oilfish_sce_tb;
     check_idle_tiles("after a fold across a core reset");
   endtask
 
+  // Results of nine write ports are due in the first frozen cycle of a
+  // program stalled on a LOAD, and a core reset comes while it is frozen. No
+  // issued cycle follows, so none of them is written, and the entries keep
+  // their values across the reset. Three rounds cover all 20 entries.
+  task automatic core_reset_while_frozen();
+    logic [30:0]  values [20];
+    logic [5:0]   targets [9];
+    logic [31:0]  status;
+    int           resets;
+
+    for (int i = 0; i < entries; i++) begin
+      values[i] = random_field();
+    end
+    load_known_entries(values);
+    for (int round = 0; round < 3; round++) begin
+      for (int n = 0; n < 9; n++) begin
+        targets[n] = 6'((9 * round + n) % entries);
+      end
+      ahb_write(PROGRAM_ADDR, 32'h0008_0000);
+      ahb_write(LOOP_ADDR, 32'h1);
+      write_bundle(0, mac_slot(0, 6'd0, 6'd1, ZERO_OPERAND, targets[0]) | mac_slot(1, 6'd2, 6'd3, 6'd4, targets[1])
+                      | mac_slot(2, 6'd5, 6'd6, 6'd7, targets[2]));
+      write_bundle(1, '0);
+      write_bundle(2, '0);
+      write_bundle(3, gather_slot(round[0], round[1], targets[5], targets[6], targets[7], targets[8]));
+      write_bundle(4, addsub_slot(0, 1'b0, 6'd8, 6'd9, targets[3]) | addsub_slot(1, 1'b1, 6'd10, 6'd11, targets[4]));
+      write_bundle(5, '0);
+      write_bundle(6, '0);
+      write_bundle(7, '0);
+      write_bundle(8, load_slot(6'd12, 6'd13));
+      ahb_write(CONTROL_ADDR, 32'h1);
+      wait_status_bit(STALLED, 1'b1, 40, status);
+      if (!status[RUNNING]) begin
+        fail($sformatf("STATUS %h with a LOAD waiting for a tile: RUNNING and STALLED expected", status));
+      end
+      repeat (random_below(20)) @(negedge core_clk);
+      #(random_fraction_ns());
+      resets = core_reset_count;
+      drive_reset(1'b1, 1'b0, reset_min_ns);
+      wait_core_reset_entered(resets);
+      wait (core_rst_n);
+      wait_core_ready("after a core reset of a frozen program");
+    end
+    bank_parity = 0;
+    bank_parity_known = 1;
+    ahb_write(LOOP_ADDR, 32'h1);
+    check_entries(values, "after core resets of frozen programs");
+    check_status_fields(32'h8, 32'h3FF, "after the entry check");
+  endtask
+
   task automatic test_reset_core();
     prepare_case("fold_4096", 1);
     core_reset_mid_traffic(3000, 1'b1);
@@ -2091,6 +2203,7 @@ module oilfish_sce_tb;
 
     prepare_case("fold_64", 1);
     core_reset_between_packets();
+    core_reset_while_frozen();
   endtask
 
   // fab reset during a run and while idle
@@ -2379,7 +2492,7 @@ module oilfish_sce_tb;
   int    test_index = -1;
   bit    test_done = 0;
   string test_known [$] = '{"workload", "fold_small", "gather", "collide", "errors", "backpressure",
-                            "reset_core", "reset_fab", "reset_both", "reset_crossing"};
+                            "reset_core", "reset_fab", "reset_both", "reset_crossing", "regfile"};
 
   initial begin
     wait (test_index == 0);
@@ -2438,6 +2551,12 @@ module oilfish_sce_tb;
   initial begin
     wait (test_index == 9);
     test_reset_crossing();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_index == 10);
+    test_regfile();
     test_done = 1;
   end
 

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 from babybear import (P, R, R_MOD_P, R_INVERSE, P_PRIME, mont_mul, mac, add, sub, to_mont,
                       from_mont, ext_mul)
 from bundle import encode, decode, bundle_image
-from engine import Beat, ModelError, run_case
+from engine import Beat, Engine, ModelError, run_case
 import gen_cases
 import schedule
 
@@ -169,6 +169,47 @@ def test_case_files_replay_on_the_model():
             beats, status, expected, expected_status = gen_cases.replay(directory, num_regs)
             assert [b.encode() for b in beats] == [b.encode() for b in expected], name
             assert status == expected_status, name
+
+
+# register-file sweeps
+
+def traced_run(program, beats):
+    engine = Engine(20)
+    engine.tracing = True
+    engine.stream(beats)
+    return engine.run(program)
+
+
+def test_trace_follows_values_to_stored_words():
+    bundles = [schedule.Bundle() for _ in range(16)]
+    bundles[0].memory = schedule.Memory(op=1, writes=(0, 1, None, None))
+    bundles[6].macs[0] = schedule.Mac(a=0, b=1, c=0x20, dst=2)
+    bundles[6].macs[1] = schedule.Mac(a=1, b=0, c=1, dst=3)
+    bundles[10].addsubs[0] = schedule.AddSub(a=0, b=1, dst=3)
+    bundles[15].store = schedule.Store(a=2, b=2, last=True)
+    result = traced_run(schedule.straight_program(bundles), [Beat(data=5 | 6 << 32, last=True)])
+    trace = result.trace
+    observed = trace.observed_ops()
+    by_cycle = {(read.cycle, read.port): read for read in trace.reads}
+    assert observed[by_cycle[(6, 0)].op] and observed[by_cycle[(6, 1)].op]
+    assert not observed[by_cycle[(6, 3)].op], "a result that loses its landing is not observed"
+    assert not observed[by_cycle[(10, 9)].op], "a result never read is not observed"
+    assert by_cycle[(6, 0)].bypass is None
+    landing = [landing for landing in trace.landings if landing.entry == 3][0]
+    assert sorted(landing.values) == [1, 3] and landing.cycle == 14
+
+
+def test_regfile_cases_meet_their_goals():
+    cases = [case for case in gen_cases.all_cases() if case.name in gen_cases.REGFILE_CASES]
+    assert len(cases) == len(gen_cases.REGFILE_CASES)
+    assert gen_cases.regfile_coverage(cases).misses() == []
+
+
+def test_held_end_tiles():
+    case = [case for case in gen_cases.all_cases() if case.name == "held_end"][0]
+    lasts = [index for index, beat in enumerate(case.expected) if beat.last]
+    assert lasts == [0, len(case.expected) - 1]
+    assert len(case.expected) - 1 < 128
 
 
 # the checker itself
