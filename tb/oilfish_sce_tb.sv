@@ -142,6 +142,7 @@ module oilfish_sce_tb;
   int      crossing_kinds = 3;
   int      fab_offsets = 10;
   int      core_offsets = 26;
+  int      core_lead_offsets = 8;
 
   // Outputs before the first reset acts are not judged.
   bit      powered_up = 0;
@@ -411,7 +412,11 @@ module oilfish_sce_tb;
   end
 
   always @(negedge core_clk) begin
-    core_reset_window = (core_low_edges >= 2) && (core_high_edges <= 2);
+    if (test_mode) begin
+      core_reset_window = !core_rst_n && (core_low_edges >= 1);
+    end else begin
+      core_reset_window = (core_low_edges >= 2) && (core_high_edges <= 2);
+    end
     if (core_reset_window) begin
       if (s_axis_tready) begin
         fail("s_axis_tready high while the core is in reset");
@@ -2190,6 +2195,29 @@ module oilfish_sce_tb;
     check_status_fields(32'h8, 32'h3FF, "after the entry check");
   endtask
 
+  // In test mode the reset synchroniser is bypassed, so the core is in
+  // reset from the first core_clk edge after the pin falls, where
+  // s_axis_tready must already be low.
+  task automatic core_reset_in_test_mode();
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    repeat (4) @(negedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    if (s_axis_tready) begin
+      fail("s_axis_tready high one core_clk edge into a core reset in test mode");
+    end
+    #(reset_min_ns);
+    core_rst_n = 1'b1;
+    repeat (4) @(negedge core_clk);
+    test_mode = 1'b0;
+    wait_core_ready("after a core reset in test mode");
+    check_reset_registers(32'h0, "after a core reset in test mode");
+    bank_parity = 0;
+    bank_parity_known = 1;
+  endtask
+
   task automatic test_reset_core();
     prepare_case("fold_4096", 1);
     core_reset_mid_traffic(3000, 1'b1);
@@ -2204,6 +2232,8 @@ module oilfish_sce_tb;
     prepare_case("fold_64", 1);
     core_reset_between_packets();
     core_reset_while_frozen();
+    core_reset_in_test_mode();
+    run_case("fold_64", 1, 0, READY_HIGH, 100);
   endtask
 
   // fab reset during a run and while idle
@@ -2370,6 +2400,7 @@ module oilfish_sce_tb;
     int           target;
     int           other;
     int           bundle;
+    int           lead;
     real          assert_ns;
     real          done_ns;
 
@@ -2393,9 +2424,11 @@ module oilfish_sce_tb;
       end
     end
 
-    // the access, with the reset falling in one of its cycles
+    // the access, with the reset falling in one of its cycles, or a few
+    // cycles before it, which the access then waits for
     @(negedge fab_clk);
-    assert_ns = $realtime + fab_period_ns / 2.0 + 0.05 + random_fraction_ns() / 4.0
+    lead = (offset < 0) ? 4 : 0;
+    assert_ns = $realtime + real'(lead) * fab_period_ns + fab_period_ns / 2.0 + 0.05 + random_fraction_ns() / 4.0
                 + real'(offset) * (fab_side ? fab_period_ns : core_period_ns);
     fork
       begin
@@ -2405,6 +2438,7 @@ module oilfish_sce_tb;
         drive_reset(!fab_side, fab_side, reset_min_ns);
       end
     join_none
+    repeat (lead) @(negedge fab_clk);
     case (kind)
       0: ahb_access(1'b1, CHALLENGE_ADDR + 12'(4 * target), 3'd2, new_value, HTRANS_NONSEQ, error, data, dropped);
       1: ahb_access(1'b1, BUNDLE_ADDR + 12'(32 * bundle + 28), 3'd2, new_bundle[255:224], HTRANS_NONSEQ, error, data,
@@ -2479,7 +2513,7 @@ module oilfish_sce_tb;
       for (int offset = 0; offset < fab_offsets; offset++) begin
         crossing_iteration(1'b1, kind, offset);
       end
-      for (int offset = 0; offset < core_offsets; offset++) begin
+      for (int offset = -core_lead_offsets; offset < core_offsets; offset++) begin
         crossing_iteration(1'b0, kind, offset);
       end
     end
