@@ -1,0 +1,84 @@
+# Oilfish-SCE flow
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+OPENROAD ?= openroad
+
+# layout pictures are drawn without a display
+export QT_QPA_PLATFORM = offscreen
+
+BUILD = build/oilfish_sce
+RESULTS = $(BUILD)/results
+REPORTS = $(BUILD)/reports
+LOGS = $(BUILD)/logs
+
+RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC = constraints/func.sdc constraints/shift.sdc constraints/oilfish_sce.sdc
+FLOW_TCL = flow/scripts/flow.tcl
+
+# The platform sets DONT_USE_CELLS itself, so the list is given here. Yosys
+# would map every flop to DFFHQx4, which has no scan twin.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD) \
+	RESULTS_DIR=$(CURDIR)/$(RESULTS) \
+	REPORTS_DIR=$(CURDIR)/$(REPORTS) \
+	LOG_DIR=$(CURDIR)/$(LOGS) \
+	OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects \
+	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
+
+# one OpenROAD session a stage, on eight threads, logged under build/
+RUN_STAGE = mkdir -p $(LOGS) $(REPORTS) && \
+	$(OPENROAD) -threads 8 -no_init -no_splash -exit flow/scripts/$(1).tcl > $(LOGS)/$(2).log 2>&1 || \
+	{ tail -20 $(LOGS)/$(2).log; exit 1; }
+
+CHECK_DB ?= $(RESULTS)/3_1_global_place.odb
+
+.PHONY: synth floorplan place ci-flow check-floorplan clean-flow
+.DELETE_ON_ERROR:
+
+synth: $(RESULTS)/1_synth.v
+
+floorplan: $(RESULTS)/2_3_scan.odb
+
+place: $(RESULTS)/3_4_place.odb
+
+ci-flow: $(RESULTS)/3_1_global_place.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_1_global_place.odb
+	signoff run signoff/oilfish_sce.toml --early $(RESULTS)/3_1_global_place.odb
+
+check-floorplan:
+	DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+$(RESULTS)/1_synth.v: $(RTL) $(SDC) flow/config.mk
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $@
+
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v flow/scripts/floorplan.tcl $(FLOW_TCL) $(SDC)
+	$(call RUN_STAGE,floorplan,2_1_floorplan)
+
+$(RESULTS)/2_2_pdn.odb: $(RESULTS)/2_1_floorplan.odb flow/scripts/pdn.tcl $(FLOW_TCL)
+	$(call RUN_STAGE,pdn,2_2_pdn)
+
+$(RESULTS)/2_3_scan.odb: $(RESULTS)/2_2_pdn.odb flow/scripts/scan_replace.tcl $(FLOW_TCL)
+	$(call RUN_STAGE,scan_replace,2_3_scan)
+
+$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_3_scan.odb flow/scripts/global_place.tcl \
+		flow/scripts/scan_stitch.tcl $(FLOW_TCL) $(SDC)
+	$(call RUN_STAGE,global_place,3_1_global_place)
+
+$(RESULTS)/3_2_repair_design.odb: $(RESULTS)/3_1_global_place.odb flow/scripts/repair_design.tcl $(FLOW_TCL) $(SDC)
+	$(call RUN_STAGE,repair_design,3_2_repair_design)
+
+$(RESULTS)/3_3_repair_timing.odb: $(RESULTS)/3_2_repair_design.odb flow/scripts/repair_timing.tcl $(FLOW_TCL) $(SDC)
+	$(call RUN_STAGE,repair_timing,3_3_repair_timing)
+
+$(RESULTS)/3_4_place.odb: $(RESULTS)/3_3_repair_timing.odb flow/scripts/detail_place.tcl $(FLOW_TCL) $(SDC)
+	$(call RUN_STAGE,detail_place,3_4_place)
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,24 @@
+# Oilfish-SCE scan shift mode (ps, fF)
+
+set core_period 10000
+set fab_period 10000
+
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name fab_clk -period 10000 [get_ports fab_clk]
+
+# The flops take SI and every clock gate is open while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+# The reset synchronisers are bypassed to the pins in test mode.
+set_case_analysis 1 [get_ports test_mode]
+# The core reset stays deasserted while the chains shift.
+set_case_analysis 1 [get_ports core_rst_n]
+# The fabric reset stays deasserted while the chains shift.
+set_case_analysis 1 [get_ports fab_rst_n]
+
+set stream_in_delay [expr {0.3 * $core_period}]
+set stream_out_delay [expr {0.3 * $core_period}]
+set ahb_delay [expr {0.3 * $fab_period}]
+set core_test_delay [expr {0.3 * $core_period}]
+set fab_test_delay [expr {0.3 * $fab_period}]
+
+source constraints/oilfish_sce.sdc

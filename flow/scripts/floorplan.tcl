@@ -1,0 +1,331 @@
+# Floorplan: outline, SRAMs, keep-out, register-file fence and pins
+
+source flow/scripts/flow.tcl
+
+read_views
+read_verilog $results/1_synth.v
+link_design oilfish_sce
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# outline
+# Utilization counts standard cells over the core less the SRAMs and the
+# keep-out. The die is a 1.5:1 rectangle. The core starts four rows in from
+# the die's lower-left corner, which is on both the site and the M1 track
+# grid, and keeps at least that margin on the other sides.
+set utilization 0.48
+set aspect 1.5
+set keepout_size 25.0
+set site_width 0.054
+set row_height 0.27
+set margin [expr {4 * $row_height}]
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_target [expr {$cell_area / $utilization + $macro_area + $keepout_size * $keepout_size}]
+
+# die height in whole row pairs, so that the 1.5:1 die width stays on the
+# manufacturing grid and the core has an even margin
+set rows 2
+while {1} {
+  set die_height [expr {$rows * $row_height}]
+  set die_width [expr {$aspect * $die_height}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  set core_width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
+  if {$core_width * $core_height >= $core_target} {
+    break
+  }
+  incr rows 2
+}
+# one step back when that lands nearer the target
+set smaller_height [expr {$core_height - 2 * $row_height}]
+set smaller_width [expr {floor(($aspect * ($die_height - 2 * $row_height) - 2 * $margin) / $site_width) * $site_width}]
+if {$core_target - $smaller_width * $smaller_height < $core_width * $core_height - $core_target} {
+  incr rows -2
+  set die_height [expr {$rows * $row_height}]
+  set die_width [expr {$aspect * $die_height}]
+  set core_height $smaller_height
+  set core_width $smaller_width
+}
+set core_x $margin
+set core_y $margin
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+set core_area [expr {$core_width * $core_height}]
+set start_utilization [expr {100 * $cell_area / ($core_area - $macro_area - $keepout_size * $keepout_size)}]
+odb::dbDoubleProperty_create $block start_utilization $start_utilization
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "cells %.1f um2, SRAMs %.1f um2, utilization %.1f%%" $cell_area $macro_area $start_utilization]
+
+# SRAMs
+# Offsets are from the core's lower-left corner and snap to the site and row
+# grid. Fakeram pins sit on the macro's left edge, so MY turns them east.
+proc find_sram {wrapper} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $wrapper/* [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no SRAM under $wrapper"
+}
+
+proc place_sram {wrapper dx dy orient} {
+  set inst [find_sram $wrapper]
+  set x [expr {$::core_x + floor($dx / $::site_width + 1e-6) * $::site_width}]
+  set y [expr {$::core_y + floor($dy / $::row_height + 1e-6) * $::row_height}]
+  $inst setOrient $orient
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+set sram [find_sram u_in_bank0]
+set sram_width [expr {double([[$sram getMaster] getWidth]) / $dbu}]
+set sram_height [expr {double([[$sram getMaster] getHeight]) / $dbu}]
+set bundle [find_sram u_bundle_ram]
+set bundle_width [expr {double([[$bundle getMaster] getWidth]) / $dbu}]
+set bundle_height [expr {double([[$bundle getMaster] getHeight]) / $dbu}]
+
+# channel widths: in front of an in-bank, between a mirrored pair, in front
+# of the bundle SRAM, and between SRAMs that stand back to back
+set inbank_channel 8.0
+set pair_channel 10.0
+set bundle_channel 12.0
+set back_gap 2.0
+set stack_gap 2.0
+
+# in-banks at the west edge, one in each corner, stream-in pins between them
+place_sram u_in_bank0 0 [expr {$core_height - $sram_height}] MY
+place_sram u_in_bank1 0 0 MY
+
+# subtables and read counts along the north edge in mirrored pairs
+set north_y [expr {$core_height - $sram_height}]
+set x [expr {$sram_width + $inbank_channel}]
+place_sram u_sub0 $x $north_y MY
+set x [expr {$x + $sram_width + $pair_channel}]
+place_sram u_sub1 $x $north_y R0
+set x [expr {$x + $sram_width + $back_gap}]
+place_sram u_cnt0 $x $north_y MY
+set x [expr {$x + $sram_width + $pair_channel}]
+place_sram u_cnt1 $x $north_y R0
+set x [expr {$x + $sram_width + $bundle_channel}]
+place_sram u_bundle_ram $x [expr {$core_height - $bundle_height}] R0
+
+# out-banks at the east edge, under the keep-out
+set east_x [expr {$core_width - $sram_width}]
+set y [expr {$core_height - $keepout_size - $stack_gap - $sram_height}]
+place_sram u_out_bank0 $east_x $y R0
+set y [expr {$y - $stack_gap - $sram_height}]
+place_sram u_out_bank1 $east_x $y R0
+
+# SRAM placement checks
+set keepout [list [expr {$core_x + $core_width - $keepout_size}] [expr {$core_y + $core_height - $keepout_size}] \
+  [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+set core_box [$block getCoreArea]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+foreach inst $srams {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
+      [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+    error "[$inst getName] lies outside the core"
+  }
+  if {[$box xMax] > [um [lindex $keepout 0]] && [$box yMax] > [um [lindex $keepout 1]]} {
+    error "[$inst getName] overlaps the keep-out"
+  }
+  foreach other $srams {
+    set next [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] &&
+        [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+      error "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# keep-out
+# The monitor's corner takes no cells and no wires on any layer.
+create_blockage -region $keepout
+foreach layer [[$block getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}[lmap value $keepout {um $value}]
+  }
+}
+
+# Rows stop 2 um short of every SRAM and of the keep-out, before the grid
+# follows them.
+cut_rows -halo_width_x 2 -halo_width_y 2
+set keepout_left [um [expr {[lindex $keepout 0] - 2.0}]]
+set keepout_bottom [um [expr {[lindex $keepout 1] - 2.0}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_bottom || [$box xMax] <= $keepout_left} {
+    continue
+  }
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  set origin [$row getOrigin]
+  set sites [expr {($keepout_left - [lindex $origin 0]) / $spacing}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+  }
+}
+
+# channels
+# Soft blockages keep global placement out of the channels in front of SRAM
+# pins, so that repair and hold buffers find room there later.
+proc channel_blockage {x1 y1 x2 y2} {
+  create_blockage -soft -region [list [expr {$::core_x + $x1}] [expr {$::core_y + $y1}] \
+    [expr {$::core_x + $x2}] [expr {$::core_y + $y2}]]
+}
+set north_bottom [expr {$core_height - $sram_height}]
+channel_blockage $sram_width $north_bottom [expr {$sram_width + $inbank_channel}] $core_height
+foreach pair {u_sub0 u_cnt0} {
+  set box [[find_sram $pair] getBBox]
+  set left [expr {double([$box xMax]) / $dbu - $core_x}]
+  channel_blockage $left $north_bottom [expr {$left + $pair_channel}] $core_height
+}
+set box [[find_sram u_cnt1] getBBox]
+set left [expr {double([$box xMax]) / $dbu - $core_x}]
+channel_blockage $left [expr {$core_height - $bundle_height}] [expr {$left + $bundle_channel}] $core_height
+set strip 2.0
+foreach wrapper {u_in_bank0 u_in_bank1} {
+  set box [[find_sram $wrapper] getBBox]
+  channel_blockage $sram_width [expr {double([$box yMin]) / $dbu - $core_y}] \
+    [expr {$sram_width + $strip}] [expr {double([$box yMax]) / $dbu - $core_y}]
+}
+foreach wrapper {u_out_bank0 u_out_bank1} {
+  set box [[find_sram $wrapper] getBBox]
+  channel_blockage [expr {$east_x - $strip}] [expr {double([$box yMin]) / $dbu - $core_y}] \
+    $east_x [expr {double([$box yMax]) / $dbu - $core_y}]
+}
+
+# register-file fence
+# The entries, selects and bypass stay in one region west of the
+# multiply-add units, at about 50% density once the flops take their scan
+# twins (a quarter more area). Global placement counts every placement
+# blockage of the core against the region's room (GPL-0301), so the fence is
+# never smaller than that sum needs. It is capped at 30% of the core.
+set regfile_area 0.0
+set regfile_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_compute/u_regfile/* [$inst getName]]} {
+    lappend regfile_cells $inst
+    set master [$inst getMaster]
+    set regfile_area [expr {$regfile_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set blockage_area 0.0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set blockage_area [expr {$blockage_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+}
+set regfile_scan_area [expr {1.25 * $regfile_area}]
+set fence_area [expr {max($regfile_scan_area / 0.50, ($regfile_scan_area + $blockage_area) / 0.9)}]
+set fence_area [expr {min($fence_area, 0.30 * $core_area)}]
+set fence_height [expr {floor(min(sqrt($fence_area / 1.2), $north_bottom - 8.0) / $row_height) * $row_height}]
+set fence_width [expr {ceil($fence_area / $fence_height / $site_width) * $site_width}]
+set fence_x [expr {$core_x + floor((0.42 * $core_width - $fence_width / 2) / $site_width) * $site_width}]
+set fence_y [expr {$core_y + floor(($north_bottom - 4.0 - $fence_height) / $row_height) * $row_height}]
+set region [odb::dbRegion_create $block regfile]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [um $fence_x] [um $fence_y] [um [expr {$fence_x + $fence_width}]] [um [expr {$fence_y + $fence_height}]]
+set group [odb::dbGroup_create $region regfile]
+foreach inst $regfile_cells {
+  $group addInst $inst
+}
+puts [format "register file: %d cells, %.1f um2, fence %.1f x %.1f um (%.1f%% of the core)" \
+  [llength $regfile_cells] $regfile_area $fence_width $fence_height [expr {100 * $fence_width * $fence_height / $core_area}]]
+
+# pins
+# Each group is spread evenly along its edge, in bus order, on the layer's
+# tracks. Stream out is on M6, which passes over the out-banks.
+proc track_grid {layer} {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db_block] getTech] findLayer $layer]]
+  if {[[[[ord::get_db_block] getTech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+    return [list [$grid getGridY]]
+  }
+  return [list [$grid getGridX]]
+}
+
+set pin_length 0.4
+
+proc spread_pins {pattern side layer first last} {
+  global pin_length
+  set names [lsort -dictionary [lmap term [get_ports $pattern] {get_full_name $term}]]
+  set tracks [lindex [track_grid $layer] 0]
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($last - $first) / ($count - 1) : 0}]
+  set die [[ord::get_db_block] getDieArea]
+  set index 0
+  foreach name $names {
+    set target [um [expr {$first + $index * $step}]]
+    set best [lindex $tracks 0]
+    foreach track $tracks {
+      if {abs($track - $target) < abs($best - $target)} {
+        set best $track
+      }
+    }
+    set position [expr {double($best) / $::dbu}]
+    set width [expr {double([[[[ord::get_db_block] getTech] findLayer $layer] getWidth]) / $::dbu}]
+    switch $side {
+      west  { set location [list 0 $position]; set size [list $pin_length $width] }
+      east  { set location [list [expr {double([$die xMax]) / $::dbu}] $position]; set size [list $pin_length $width] }
+      south { set location [list $position 0]; set size [list $width $pin_length] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+set inbank1_top [expr {$core_y + $sram_height}]
+set inbank0_bottom [expr {$core_y + $core_height - $sram_height}]
+spread_pins s_axis_* west M4 [expr {$inbank1_top + 3.0}] [expr {$inbank0_bottom - 3.0}]
+
+set outbank1_bottom [expr {double([[[find_sram u_out_bank1] getBBox] yMin]) / $dbu}]
+set outbank0_top [expr {double([[[find_sram u_out_bank0] getBBox] yMax]) / $dbu}]
+spread_pins m_axis_* east M6 [expr {$outbank1_bottom + 2.0}] [expr {$outbank0_top - 2.0}]
+
+# south edge, west to east: scan inputs and test controls, the core clock and
+# reset, AHB-Lite, the fabric clock and reset, scan outputs
+set south_left [expr {$core_x + $sram_width + 8.0}]
+set south_right [expr {$east_x + $core_x - 4.0}]
+set south_step [expr {($south_right - $south_left) / 10.0}]
+spread_pins {scan_in* scan_en test_mode} south M5 $south_left [expr {$south_left + $south_step}]
+spread_pins {core_clk core_rst_n} south M5 [expr {$south_left + 1.5 * $south_step}] [expr {$south_left + 1.7 * $south_step}]
+spread_pins ahb_* south M5 [expr {$south_left + 2.2 * $south_step}] [expr {$south_left + 7.8 * $south_step}]
+spread_pins {fab_clk fab_rst_n} south M5 [expr {$south_left + 8.3 * $south_step}] [expr {$south_left + 8.5 * $south_step}]
+spread_pins scan_out* south M5 [expr {$south_left + 9.0 * $south_step}] $south_right
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+    error "port [$bterm getName] has no place"
+  }
+}
+
+save_stage 2_1_floorplan

@@ -1,0 +1,14 @@
+# Port buffers and electrical repair after global placement
+
+source flow/scripts/flow.tcl
+
+load_stage 3_1_global_place
+estimate_parasitics -placement
+
+buffer_ports
+repair_design
+
+fence_regfile
+
+report_stage 3_2_repair_design
+save_stage 3_2_repair_design
