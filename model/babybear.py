@@ -28,6 +28,13 @@ def mont_mul(a, b):
     return reduced
 
 
+def mac_reduced_sum(a, b, c):
+    """(a * b + c * R + m * p) / R, the multiply-add's sum below 3p before its two subtractions of p."""
+    product = a * b
+    quotient = ((product & R_MASK) * P_PRIME) & R_MASK
+    return ((product + quotient * P) >> R_BITS) + c
+
+
 def mac(a, b, c):
     total = mont_mul(a, b) + c
     if total >= P:

@@ -109,6 +109,7 @@ class Landing:
 class Trace:
     """Register-file traffic of one run, with the data flow from reads to stored words."""
     reads: list = field(default_factory=list)
+    challenge_reads: list = field(default_factory=list)
     landings: list = field(default_factory=list)
     op_cycles: list = field(default_factory=list)
     op_stores: list = field(default_factory=list)
@@ -388,6 +389,8 @@ class Run:
             self.note_read(cycle, slot.c, not slot.c & CHALLENGE_FLAG)
             self.begin_op(cycle)
             self.trace_read(cycle, 3 * k, slot.a, a, not slot.a & CHALLENGE_FLAG, partner=b)
+            if self.trace is not None and slot.a & CHALLENGE_FLAG:
+                self.trace.challenge_reads.append(Read(cycle, 3 * k, slot.a & 7, a, None, self.op, masked=b == 0))
             self.trace_read(cycle, 3 * k + 1, slot.b, b, partner=a)
             self.trace_read(cycle, 3 * k + 2, slot.c, c, not slot.c & CHALLENGE_FLAG)
             self.schedule(cycle + MAC_LATENCY, MAC_PORT + k, slot.dst, self.arithmetic(mac, a, b, c))

@@ -774,7 +774,7 @@ def collide_program(challenges):
 # register-file sweeps
 
 SWEEP_PERIOD = SAFE_ENTRIES
-SWEEP_KSTART = 15
+SWEEP_KSTART = 16
 SWEEP_LOADS = (11, 12, 15, 18)
 
 
@@ -891,7 +891,57 @@ def collide_all_program():
         bundles[cycle].store = Store(a=stored[index][1], b=stored[index + 1][1], last=index + 2 == len(stored))
         cycle += 1
     bundles = bundles[:cycle]
-    return straight_program(bundles, needs_tables=True, name="collide_all")
+    return straight_program(bundles, kernel_at=32, needs_tables=True, name="collide_all")
+
+
+def challenge_sweep_program(challenges, kernel_at):
+    """Every multiply-add reads every challenge register as its a operand."""
+    t = Timeline()
+    for w in range(SAFE_ENTRIES // 2):
+        t.add(load_op(w, f"v{2 * w}", f"v{2 * w + 1}"))
+    start = SWEEP_KSTART
+    results = []
+    for j in range(8):
+        for k in range(3):
+            c = ZERO if k == 0 else f"v{(5 * j + k) % SAFE_ENTRIES}"
+            t.add(mac_op(start + j, challenge((j + k) % 8), f"v{(3 * j + k) % SAFE_ENTRIES}", c, f"r{j}{k}"))
+            results.append(f"r{j}{k}")
+    first_store = start + MAC_LATENCY + 1
+    for i in range(0, len(results), 2):
+        t.add(store_op(first_store + i // 2, results[i], results[i + 1], last=i + 2 == len(results)))
+    return straight_program(t.bundles(), kernel_at=kernel_at, challenges=list(challenges), name="challenge_sweep")
+
+
+# multiply-adds at the edges of the reduction
+
+EDGE_PERIOD = 4
+EDGE_B_ENTRIES = (17, 18, 19)
+EDGE_KSTART = 2
+
+
+def mac_edges_program(passes, challenges):
+    """Six multiply-adds a pass whose c operands are LOADed, with a and b fixed for each kind.
+
+    Kind k multiplies challenge k by entry EDGE_B_ENTRIES[k], so the c word chosen by the
+    generator places the sum before the subtractions of p where it wants. An add and a
+    subtract of the same words run beside them."""
+    kinds = (0, 1, 2, 0, 1, 2)
+    ops = [load_op(w, f"c{2 * w}", f"c{2 * w + 1}", name=f"L{w}") for w in range(3)]
+    for n, kind in enumerate(kinds):
+        time = MEMORY_LATENCY + n // 2
+        ops.append(mac_op(time, challenge(kind), EDGE_B_ENTRIES[kind], f"c{n}", f"r{n}", name=f"M{n}"))
+    ops.append(addsub_op(MEMORY_LATENCY + 2, "c0", "c2", "s0", name="A0"))
+    ops.append(addsub_op(MEMORY_LATENCY + 2, "c1", "c3", "s1", subtract=True, name="A1"))
+    landing = MEMORY_LATENCY + MAC_LATENCY
+    ops.append(store_op(MEMORY_LATENCY + 2 + ADDSUB_LATENCY + 1, "s0", "s1", name="W0"))
+    for n in range(3):
+        ops.append(store_op(landing + n, f"r{2 * n}", f"r{2 * n + 1}", last=n == 2, name=f"W{n + 1}"))
+    kernel = Kernel(ops=ops, period=EDGE_PERIOD, entries=[e for e in range(SAFE_ENTRIES) if e not in EDGE_B_ENTRIES])
+    prologue = [Bundle(memory=Memory(op=LOAD, writes=(EDGE_B_ENTRIES[0], EDGE_B_ENTRIES[1], None, None))),
+                Bundle(memory=Memory(op=LOAD, writes=(EDGE_B_ENTRIES[2], None, None, None)))]
+    bundles = prologue + kernel.bundles(kernel.allocate())
+    return Program(bundles=bundles, kstart=EDGE_KSTART, kend=len(bundles) - 1, pend=len(bundles) - 1,
+                   stages=kernel.stages() - 1, count=passes, challenges=list(challenges), name="mac_edges")
 
 
 HELD_END_PASSES = 250

@@ -1218,7 +1218,8 @@ module oilfish_sce_tb;
     $display("FIGURE fold_cycles %0d", cycles);
   endtask
 
-  // fold_small: a short fold tile and a round polynomial
+  // fold_small: a short fold tile, a round polynomial, and multiply-adds at
+  // the edges of the reduction
   task automatic test_fold_small();
     run_case("fold_64", 1, 0, READY_HIGH, 100);
     note_case_banks();
@@ -1234,6 +1235,10 @@ module oilfish_sce_tb;
     rerun_case(20, READY_RANDOM, 35);
     note_case_banks();
     check_idle_tiles("after roundpoly with gaps");
+
+    run_case("mac_edges", 1, 0, READY_HIGH, 100);
+    note_case_banks();
+    check_idle_tiles("after mac_edges");
   endtask
 
   // gather: odd operand count, short last tile, tables before START and
@@ -1365,13 +1370,18 @@ module oilfish_sce_tb;
     check_idle_tiles("after collide, latency and the program-end results");
   endtask
 
-  // regfile: every entry through every read port from its flops, every
-  // result through the bypass on every read port, and all nine write ports
-  // landing on one entry, with reruns under gaps and back-pressure, which
-  // freeze the program with every unit busy
+  // regfile: every challenge through every multiply-add, every entry
+  // through every read port from its flops, every result through the bypass
+  // on every read port, and all nine write ports landing on one entry, with
+  // reruns under gaps and back-pressure, which freeze the program with every
+  // unit busy. The challenge cases load no tables, so they run first.
   task automatic test_regfile();
     string sweeps [3] = '{"flop_sweep", "bypass_sweep", "collide_all"};
 
+    run_case("challenge_sweep", 1, 0, READY_HIGH, 100);
+    note_case_banks();
+    run_case("challenge_complement", 1, 10, READY_RANDOM, 50);
+    note_case_banks();
     foreach (sweeps[i]) begin
       run_case(sweeps[i], 1, 0, READY_HIGH, 100);
       note_case_banks();
