@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
     lappend inside [$inst getName]
   }
 }
-verdict keepout_cells [expr {[llength $inside] == 0}] "[llength $inside] instances inside [lrange $inside 0 4]"
+verdict keepout_cells [expr {[llength $inside] == 0}] "[llength $inside] instances inside [join [lrange $inside 0 4] {, }]"
 
 set covered {}
 foreach obstruction [$block getObstructions] {
@@ -92,7 +92,8 @@ foreach layer [[$block getTech] getLayers] {
     lappend missing [$layer getName]
   }
 }
-verdict keepout_blockage [expr {[llength $missing] == 0}] "routing blockage missing on: $missing"
+verdict keepout_blockage [expr {[llength $missing] == 0}] \
+  [expr {[llength $missing] ? "no routing blockage on [join $missing {, }]" : "routing blockage on [join [lsort -dictionary $covered] {, }]"}]
 
 set wires 0
 foreach net [$block getNets] {
@@ -171,7 +172,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-verdict pins [expr {[llength $wrong] == 0}] "[llength $wrong] misplaced [lrange $wrong 0 5]"
+verdict pins [expr {[llength $wrong] == 0}] "[llength [$block getBTerms]] ports, [llength $wrong] misplaced [join [lrange $wrong 0 5] {, }]"
 
 # SRAMs: placement and pins facing the logic
 set sram_sides {
@@ -242,7 +243,8 @@ foreach {west east} {u_sub0 u_sub1 u_cnt0 u_cnt1} {
     lappend bad "$west and $east are not a facing pair"
   }
 }
-verdict srams [expr {[llength $bad] == 0}] "[dict size $srams] SRAMs [lrange $bad 0 5]"
+verdict srams [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? [join [lrange $bad 0 5] {, }] : "[dict size $srams] SRAMs flush, on the grid, pins facing the logic"}]
 
 # register-file region
 set regfile [list inf inf -inf -inf]
@@ -292,36 +294,53 @@ proc clock_root {iterm} {
   }
   return none
 }
-proc trace_chain {index} {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set target [$block findBTerm "scan_out\[$index\]"]
-  set flops {}
-  while {$net ne "NULL" && [llength $flops] <= 100000} {
-    if {[$target getNet] eq $net} {
-      return $flops
+# The scan flop and the chain's end reached from a net through buffers and
+# inverters, which repair may have put in the chain
+proc chain_successor {net target} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
     }
-    set next "NULL"
+    dict set seen $net 1
+    if {[$target getNet] eq $net} {
+      return end
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal]} {
         continue
       }
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend flops $inst
-        set next [[$inst findITerm QN] getNet]
-        break
+        return $inst
       }
       if {[single_stage $inst]} {
-        set next [[$inst getFirstOutput] getNet]
+        lappend nets [[$inst getFirstOutput] getNet]
       }
     }
-    set net $next
+  }
+  return ""
+}
+proc trace_chain {index} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set target [$block findBTerm "scan_out\[$index\]"]
+  set flops {}
+  while {[llength $flops] <= 100000} {
+    set next [chain_successor $net $target]
+    if {$next eq "end"} {
+      return $flops
+    }
+    if {$next eq ""} {
+      return {}
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
   }
   return {}
-}
-if {[info exists scan_chains] == 0} {
-  set scan_chains 8
 }
 set stitched 0
 set problems {}
@@ -352,7 +371,7 @@ foreach inst [$block getInsts] {
 if {$chained != $scan_flops} {
   lappend problems "$chained of $scan_flops scan flops chained"
 }
-verdict scan_chains [expr {[llength $problems] == 0}] "$stitched of 8 stitched, $chained flops [lrange $problems 0 4]"
+verdict scan_chains [expr {[llength $problems] == 0}] "$stitched of 8 stitched, $chained flops [join [lrange $problems 0 4] {, }]"
 
 # routing layers in the flow's settings
 verdict routing_layers [expr {$min_routing_layer eq "M2" && $top_layer <= 7}] \

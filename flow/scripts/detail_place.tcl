@@ -12,4 +12,5 @@ check_supplies
 
 report_stage 3_4_place
 save_stage 3_4_place
-save_image -resolution 0.1 $reports/3_4_place.png
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/3_4_place.png

@@ -62,9 +62,22 @@ proc check_constraints {} {
   }
 }
 
-# Every supply net reaches each cell and SRAM pin and the block's own pins.
-# The platform gives M8 and M9 no resistance, which stops the grid analysis.
+# Every supply pin of every cell and SRAM is on a net of its kind, and each
+# supply net's grid is connected from the block's pins to those pins. The
+# platform gives M8 and M9 no resistance, which stops the grid analysis.
 proc check_supplies {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   foreach net {VDD VSS} {
