@@ -37,8 +37,12 @@ RUN_STAGE = mkdir -p $(LOGS) $(REPORTS) && \
 
 CHECK_DB ?= $(RESULTS)/3_1_global_place.odb
 
-.PHONY: synth floorplan place ci-flow check-floorplan clean-flow
+.PHONY: test synth floorplan place ci-flow check-floorplan clean-flow
 .DELETE_ON_ERROR:
+
+# model tests, four-state check, and signoff's function checks
+test:
+	scripts/run_tests.sh
 
 synth: $(RESULTS)/1_synth.v
 
