@@ -418,7 +418,9 @@ setting sets STATUS.ERROR with ERRCODE 2, runs nothing and leaves the tiles and
 the streams as they were.
 
 The program ends when bundle PEND has issued and all its operations have
-completed (8 issued cycles later). STATUS.RUNNING then falls and STATUS.DONE
+completed (8 issued cycles later). A program that issues no bundle at all
+(KSTART = 0, KEND = PEND, N = 0 and STAGES = 0) ends 8 cycles after it
+starts. STATUS.RUNNING then falls and STATUS.DONE
 is set. An abort or an error stop does not set DONE. An out-bank tile that is
 still open when a program ends stays open, and the next program's STOREs
 continue it.
@@ -434,7 +436,7 @@ store, and the SRAMs they own) is frozen for whole cycles when
 
 The frozen LOAD or STORE proceeds in the first cycle after its tile becomes
 ready, and the program continues as if no cycle had passed. STATUS.STALLED
-reads 1 while the compute side is frozen. The streams and the host interface
+reads 1 while the compute side is frozen, and only then. The streams and the host interface
 are never frozen.
 
 Stream in
@@ -598,7 +600,9 @@ there, and the out-bank tiles keep their order. Exactly, the
 stop is taken at the end of the cycle in which the core sees the abort (or in
 which decode finds the failing LOAD). In the next cycle nothing issues and the
 results that land in that cycle are still written, and every operation whose
-result or out-bank word would land later is dropped.
+result or out-bank word would land later is dropped. An abort of a frozen
+program releases the freeze first, so the cycle after the abort is an issued
+cycle as above.
 
 **Writes during a run.** A write to PROGRAM, LOOP, a CHALLENGE register or
 the bundle window, and a read of the bundle window, while a program runs or
@@ -616,7 +620,8 @@ Resets
 Both reset pins may change at any time. Each is sampled by a two-flop
 synchroniser in its own domain, so the domain enters and leaves reset on the
 second rising edge of its clock after the pin changes. In ``test_mode`` the
-synchronisers are bypassed. Both clocks must run while either reset is
+synchronisers are bypassed, so a domain is in reset exactly while its pin is
+low. Both clocks must run while either reset is
 asserted.
 
 .. list-table:: Minimum reset lengths
@@ -635,7 +640,8 @@ synchronisers each way plus the access).
 **Core reset alone.** The core domain is cleared: the program stops, STATUS
 and PROGRAM, LOOP and the challenge registers read zero, both in-banks and
 both out-banks are emptied, and SUB_LOADED and CNT_LOADED are cleared. The
-register file and the SRAM contents are not cleared. ``s_axis_tready`` and
+register file and the SRAM contents are not cleared, and from the core_clk
+edge at which the core enters reset no entry is written. ``s_axis_tready`` and
 ``m_axis_tvalid`` are low from the second core_clk edge of the reset until it
 ends. An AHB access to a core register that is waiting when the reset starts,
 or that comes while the core is in reset, gets an ERROR response; a bundle
