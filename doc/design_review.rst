@@ -63,7 +63,9 @@ First review
      - serious
      - The highest-numbered write port wins, applied in decode when the
        one-hot selects are built.
-     - ``test=collide`` (collide case, entry and bypass).
+     - ``test=collide`` (collide case, entry and bypass) and
+       ``test=regfile`` (all nine write ports on every entry in one cycle,
+       read back through every read port).
    * - R6
      - The kit's fakeram_256x64 model ORs each write into the old word, so a
        refilled bank read back wrong data.
