@@ -27,3 +27,23 @@ corner in ``func``. Each row names its record.
      - not routed
      - 7,660
      - synth_1_numregs.rst
+   * - place_1
+     - 65e5ef2
+     - global placement (failed in legalisation)
+     - -1.1 (placer's estimate)
+     - not read
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - place_2.rst
+   * - place_2
+     - 7ee24a7
+     - detailed placement
+     - +0.027
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - 7,230 (synthesis)
+     - place_2.rst
