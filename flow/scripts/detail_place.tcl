@@ -6,6 +6,7 @@ load_stage 3_3_repair_timing
 
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 check_constraints
 check_supplies

@@ -19,6 +19,7 @@ check_constraints
 # first legalisation may move cells across the whole core.
 fence_regfile
 detailed_placement -max_displacement {4000 500}
+global_connect
 check_placement -verbose
 check_supplies
 

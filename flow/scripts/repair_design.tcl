@@ -9,6 +9,7 @@ buffer_ports
 repair_design
 
 fence_regfile
+global_connect
 
 report_stage 3_2_repair_design
 save_stage 3_2_repair_design
