@@ -1,4 +1,4 @@
-include = "signoff/oilfish_sce.limits.toml"
+include = ["signoff/oilfish_sce.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # the database judged; -D stage=3_4_place looks at the placed design
