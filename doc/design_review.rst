@@ -79,7 +79,8 @@ First review
      - The drop is judged at the worst alignment of the 50 um bump grid, with
        each bump as points on the straps under its pad, and M8 and M9 sized
        for it.
-     - Signoff ``ir`` with those sources (not run yet).
+     - Signoff ``ir`` with the sources that ``scripts/bump_sources.tcl``
+       writes for the worst alignment (5 VDD and 6 VSS bumps); not run yet.
    * - R8
      - The locked cell ceiling of 100,000 was read as the planned size.
      - none

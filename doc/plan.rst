@@ -274,14 +274,21 @@ The grid has M1 and M2 rails, M5 and M6 straps over the core and the macros
 (whose supply pins are on M4), M7 straps, and an M8 and M9 mesh fed from bumps
 over the block. Signals route on M1 to M7.
 
-VDD and VSS bumps are each on a 50 um pitch, half a pitch apart. The engine
-pitch is not a multiple of the bump pitch, so engines see different alignments.
-The drop is judged at the worst one, with the fewest bumps per rail and none
-over the keep-out, and each bump is given as points on the straps under its pad.
+VDD and VSS bumps are each on a 50 um pitch, with the VSS grid half a pitch
+off the VDD grid in both directions, and a pad is 16 um wide. The engine pitch
+is not a multiple of the bump pitch, so engines see different alignments.
+The drop is judged at the worst one: ``scripts/bump_sources.tcl`` sweeps the
+grid's offset over one pitch in 0.5 um steps, counts the pads that lie wholly
+over the die and not over the keep-out, and takes the offset that leaves the
+fewest on the poorer rail. On the 187.92 x 125.28 um die that is 5 VDD and 6
+VSS bumps (offset 5.0, 0.0 um), against 12 at the best alignment. Each bump is
+given to signoff as three points on each M9 strap of its net under its pad
+(``signoff/power_sources.toml``, generated).
 The limit is 3% per rail, about 21 mV at the typical corner's 0.7 V. With the
 nine SRAMs at 2.0 mW each and the logic at about 20 mW, the block draws about
-38 mW, or about 55 mA per rail, on about 0.02 mm2, which is why M8 and M9 are a
-full mesh.
+38 mW, or about 55 mA per rail, on about 0.024 mm2. With five bumps on VDD each
+carries about 11 mA, which is why M8 and M9 are a full mesh of 1.6 um straps on
+a 5.4 um pitch.
 
 Size
 ----
