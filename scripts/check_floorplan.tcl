@@ -223,11 +223,13 @@ dict for {wrapper side} $sram_sides {
   if {[overlaps $box $keepout]} {
     lappend bad "$wrapper in the keep-out"
   }
+  # An SRAM may stand off a north or south edge by less than the rows' 2 um
+  # halo, which puts its pins on the M4 tracks and leaves no row beside it.
   foreach edge [dict get $sram_edges $wrapper] {
     set gap [dict get [dict create \
       west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}] \
       south [expr {[$box yMin] - [$core yMin]}] north [expr {[$core yMax] - [$box yMax]}]] $edge]
-    if {$gap < 0 || $gap >= ($edge in {west east} ? $grid_x : $grid_y)} {
+    if {$gap < 0 || $gap >= ($edge in {west east} ? $grid_x : round(2.0 * $dbu))} {
       lappend bad "$wrapper not flush $edge"
     }
   }

@@ -4,6 +4,7 @@ source flow/scripts/flow.tcl
 
 load_stage 3_3_repair_timing
 
+fence_regfile_all
 detailed_placement
 optimize_mirroring
 global_connect

@@ -88,10 +88,26 @@ proc find_sram {wrapper} {
   error "no SRAM under $wrapper"
 }
 
+# Fakeram pins meet the M4 tracks only where the macro's y is a multiple of
+# the M4 pitch. Each SRAM moves to the nearest such row inside the core, or
+# the router finds no track through its pins.
 proc place_sram {wrapper dx dy orient} {
   set inst [find_sram $wrapper]
   set x [expr {$::core_x + floor($dx / $::site_width + 1e-6) * $::site_width}]
-  set y [expr {$::core_y + floor($dy / $::row_height + 1e-6) * $::row_height}]
+  set row [expr {int(floor($dy / $::row_height + 1e-6))}]
+  set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+  set height [expr {double([[$inst getMaster] getHeight]) / $::dbu}]
+  set last_row [expr {int(floor(($::core_height - $height) / $::row_height + 1e-6))}]
+  foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+    set candidate [expr {$row + $step}]
+    set y [expr {$::core_y + $candidate * $::row_height}]
+    if {$candidate >= 0 && $candidate <= $last_row && [um $y] % $pitch == 0} {
+      break
+    }
+  }
+  if {[um $y] % $pitch != 0} {
+    error "no row for $wrapper on the M4 track pitch"
+  }
   $inst setOrient $orient
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus FIRM

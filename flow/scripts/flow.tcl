@@ -109,6 +109,34 @@ proc fence_regfile {} {
   puts "register-file fence: $added cells added"
 }
 
+# Wire, clock and hold buffers that the tools put inside the register-file
+# fence join no group, and the legaliser would have to move them out across
+# the fence. They are added to it, with the repair buffers that carry its
+# name.
+proc fence_regfile_all {} {
+  fence_regfile
+  set block [ord::get_db_block]
+  set group [$block findGroup regfile]
+  set boxes [[$group getRegion] getBoundaries]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach fence $boxes {
+      if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+        $group addInst $inst
+        incr added
+        break
+      }
+    }
+  }
+  puts "register-file fence: $added cells inside it added"
+}
+
 proc load_stage {name} {
   read_views
   read_db $::results/$name.odb

@@ -157,12 +157,27 @@ proc stitch_scan_chains {} {
 
   stitch_chain 0 [keep_synchronisers [column_order $fab]]
 
+  # A synchroniser's second stage is stitched right behind its first stage,
+  # so it leaves its own column, which may belong to another chain. Stitched
+  # there too, it would be taken from this chain and leave it open.
+  set seconds {}
+  foreach inst $core {
+    if {[string match */meta\$* [$inst getName]]} {
+      lappend seconds [second_stage $inst]
+    }
+  }
+
   set core_columns [expr {$::scan_chains - 1}]
   set by_x [lsort -integer -index 1 [lmap inst $core {list $inst {*}[inst_point $inst]}]]
   set size [expr {int(ceil(double([llength $by_x]) / $core_columns))}]
   for {set chain 1} {$chain < $::scan_chains} {incr chain} {
     set first [expr {($chain - 1) * $size}]
-    set members [lmap entry [lrange $by_x $first [expr {$first + $size - 1}]] {lindex $entry 0}]
+    set members {}
+    foreach entry [lrange $by_x $first [expr {$first + $size - 1}]] {
+      if {[lindex $entry 0] ni $seconds} {
+        lappend members [lindex $entry 0]
+      }
+    }
     stitch_chain $chain [keep_synchronisers [column_order $members]]
   }
 
