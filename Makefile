@@ -86,3 +86,20 @@ $(RESULTS)/3_4_place.odb: $(RESULTS)/3_3_repair_timing.odb flow/scripts/detail_p
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# own sign-off scripts, on the final database or else the placed one
+OWN_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_4_place.odb)
+OWN_LOGS = build/signoff-own
+
+.PHONY: signoff-own
+signoff-own:
+	@mkdir -p $(OWN_LOGS); status=0; \
+	for check in check_floorplan check_targets regfile_report; do \
+		echo "== $$check on $(OWN_DB)"; \
+		DB=$(OWN_DB) $(OPENROAD) -no_init -no_splash -exit scripts/$$check.tcl > $(OWN_LOGS)/$$check.log 2>&1 || status=1; \
+		grep -v -e '^\[INFO' -e '^\[WARNING STA-1212' $(OWN_LOGS)/$$check.log; \
+	done; \
+	echo "== scan_shift"; scripts/scan_shift.sh $(OWN_DB) || status=1; \
+	echo "== xcheck"; tests/xcheck/run.sh || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff-own: FAIL"; exit 1; fi; \
+	echo "signoff-own: PASS"
