@@ -8,9 +8,6 @@ and the register file fenced in the middle. Timing is at the slow corner in
 ``func`` with scan flops, clock gates, 5% derates, 10% on the SRAMs and 27 ps
 of setup uncertainty, with ideal clocks and placement parasitics.
 
-.. image:: place_2.png
-   :width: 800
-
 What went wrong first
 ---------------------
 

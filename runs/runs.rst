@@ -47,3 +47,13 @@ corner in ``func``. Each row names its record.
      - not routed
      - 7,230 (synthesis)
      - place_2.rst
+   * - place_3
+     - 46ee00a
+     - detailed placement
+     - +0.003
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - place_3.rst

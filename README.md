@@ -8,7 +8,7 @@ tiles streamed in on AXI4-Stream into folded tiles streamed out, with AHB-Lite
 for control. It is hardened flat on ASAP7 at a 1.125 GHz core clock with nine
 SRAM macros.
 
-![Placed layout](runs/place_2.png)
+![Placed layout](runs/place_3.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with its
 floorplan, clocking and budgets is [doc/plan.rst](doc/plan.rst), and the design
@@ -21,20 +21,20 @@ The design is not signed off. The RTL, its testbench and the flow through
 timing-driven placement are complete, and the placed design meets the
 placement-stage timing target. Clock tree, routing, GDS and a whole signoff
 run are open, so no figure below is from a routed layout. Figures come from
-commit `7ee24a7` and later runs named in the table.
+commit `46ee00a` and the runs named in the table.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, WNS >= 0 at sign-off | WNS +27.3 ps at placement (ideal clocks, placement parasitics, 5% derates, 27 ps uncertainty) | place_2 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps, WNS >= 0 at sign-off | WNS +3.3 ps at placement (ideal clocks, placement parasitics, 5% derates, 27 ps uncertainty) | place_3 |
 | Fold of 4,096 extension entries | at most 13,000 cycles | 11,810 cycles | bench `test=workload` |
 | Result latencies | MAC 8, add/sub 4, LOAD and GATHER 5 | exact, checked at the latency and one cycle before | bench `test=collide` |
-| Cells | about 50,000 | 52,684 placed (56,948 after synthesis) | place_2 |
+| Cells | about 50,000 | 53,067 placed (56,948 after synthesis, of which 9,544 synthesis buffers are removed before placement) | place_3 |
 | Register-file entries | 20 to 32 | 20 | synth_1 |
-| Register-file bounding box | at most 30% of the core | 27.0% | place_2 |
-| SLVT share | at most 35% of cells | 16.9% | place_2 |
+| Register-file bounding box | at most 30% of the core | 27.0%, worst read slack +226 ps at placement | place_2 |
+| SLVT share | at most 35% of cells | 16.8% | place_3 |
 | Outline | 1.5:1, 48% starting utilization | die 187.92 x 125.28 um, core 185.76 x 123.12 um, 48.0% at the floorplan | place_2 |
 | Keep-out | 25 x 25 um north-east, all layers | empty, blocked on M1 to M9 | place_2 |
-| Scan | full scan, core and fab never in one chain | 8 chains, 5,905 flops | place_2 |
+| Scan | full scan, core and fab never in one chain | 8 chains (92, 6 x 831, 827 flops), shift simulation passes on every chain | place_2 |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, sign-off | SIGNOFF PASS | not run | |
 
@@ -53,6 +53,7 @@ module, Python 3 and GNU make.
 | `make synth`, `make floorplan`, `make place` | the flow through synthesis, floorplan, power grid and scan, and placement |
 | `make ci-flow` | synthesis through global placement, the floorplan and scan check, and `signoff run --early` |
 | `make check-floorplan` | the floorplan and scan check on a placed database |
+| `make signoff-own` | the project's own checks: floorplan and scan, SLVT share and clock skew, register-file report, scan shift simulation, four-state check |
 
 The test command for CI is `make test`, followed by `make ci-flow`
 (`.ci/run`). Build output goes to `build/`, which is not part of the
