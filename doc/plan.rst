@@ -196,6 +196,27 @@ two clocks never share a chain, and no chain ends on a synchroniser's first
 stage. ``scan_en`` and ``test_mode`` are 0 in ``func`` and 1 in ``shift``,
 where both clocks run at 100 MHz.
 
+.. list-table:: Scan chains (place_3)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - fab_clk
+     - 92
+   * - 1 to 6
+     - core_clk
+     - 831 each
+   * - 7
+     - core_clk
+     - 827
+
+The SDFH scan flops have only an inverted output, so every core chain
+inverts and chain 0, with an even count, does not. The scan shift simulation
+(``make signoff-own``) shifts a walking one and a random pattern through every
+chain and checks each length and inversion.
+
 Memories
 --------
 
