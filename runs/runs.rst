@@ -57,3 +57,13 @@ corner in ``func``. Each row names its record.
      - not routed
      - not read
      - place_3.rst
+   * - cts_1
+     - 46ee00a (trial stages not committed)
+     - global route (not converged)
+     - -0.026
+     - not read
+     - -0.008 (fast)
+     - extra iterations, not finished
+     - not routed
+     - not read
+     - cts_1.rst
