@@ -19,8 +19,11 @@ review is [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 The design is not signed off. The RTL, its testbench and the flow through
 timing-driven placement are complete, and the placed design meets the
-placement-stage timing target. Clock tree, routing, GDS and a whole signoff
-run are open, so no figure below is from a routed layout. Figures come from
+placement-stage timing target. Clock tree, routing, GDS, the hand-off views
+and a whole signoff run are open, so no figure below is from a routed layout.
+A clock-tree trial (runs/cts_1.rst) missed setup by 26 ps and hold by 8 ps and
+found the scan enable without a buffer tree. Every open check is listed in
+signoff/pending. Figures come from
 commit `46ee00a` and the runs named in the table.
 
 | Target | Requirement | Measured | Run |
