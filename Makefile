@@ -37,7 +37,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(REPORTS) && \
 
 CHECK_DB ?= $(RESULTS)/3_1_global_place.odb
 
-.PHONY: test synth floorplan place ci-flow check-floorplan clean-flow
+.PHONY: test synth floorplan place cts ci-flow check-floorplan clean-flow
 .DELETE_ON_ERROR:
 
 # model tests, four-state check, and signoff's function checks
@@ -49,6 +49,8 @@ synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_3_scan.odb
 
 place: $(RESULTS)/3_4_place.odb
+
+cts: $(RESULTS)/4_1_cts.odb
 
 ci-flow: $(RESULTS)/3_1_global_place.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_1_global_place.odb
@@ -83,6 +85,12 @@ $(RESULTS)/3_3_repair_timing.odb: $(RESULTS)/3_2_repair_design.odb flow/scripts/
 
 $(RESULTS)/3_4_place.odb: $(RESULTS)/3_3_repair_timing.odb flow/scripts/detail_place.tcl $(FLOW_TCL) $(SDC)
 	$(call RUN_STAGE,detail_place,3_4_place)
+
+# stages after placement, with both corners loaded
+POST_PLACE_TCL = $(FLOW_TCL) flow/scripts/corners.tcl
+
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_4_place.odb flow/scripts/cts.tcl $(POST_PLACE_TCL) $(SDC)
+	$(call RUN_STAGE,cts,4_1_cts)
 
 clean-flow:
 	rm -rf $(BUILD)
