@@ -14,6 +14,7 @@ BUILD = build/oilfish_sce
 RESULTS = $(BUILD)/results
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
+VIEWS = $(BUILD)/views
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = constraints/func.sdc constraints/shift.sdc constraints/oilfish_sce.sdc
@@ -37,7 +38,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(REPORTS) && \
 
 CHECK_DB ?= $(RESULTS)/3_1_global_place.odb
 
-.PHONY: test synth floorplan place cts ci-flow check-floorplan clean-flow
+.PHONY: test synth floorplan place cts route final views ci-flow check-floorplan clean-flow
 .DELETE_ON_ERROR:
 
 # model tests, four-state check, and signoff's function checks
@@ -51,6 +52,12 @@ floorplan: $(RESULTS)/2_3_scan.odb
 place: $(RESULTS)/3_4_place.odb
 
 cts: $(RESULTS)/4_1_cts.odb
+
+route: $(RESULTS)/5_2_route.odb
+
+final: $(RESULTS)/6_final.gds
+
+views: $(addprefix $(VIEWS)/oilfish_sce,.lef _ss.lib _ff.lib .sdc .v .spef .gds)
 
 ci-flow: $(RESULTS)/3_1_global_place.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_1_global_place.odb
@@ -91,6 +98,49 @@ POST_PLACE_TCL = $(FLOW_TCL) flow/scripts/corners.tcl
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_4_place.odb flow/scripts/cts.tcl $(POST_PLACE_TCL) $(SDC)
 	$(call RUN_STAGE,cts,4_1_cts)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_1_cts.odb flow/scripts/global_route.tcl $(POST_PLACE_TCL) $(SDC)
+	$(call RUN_STAGE,global_route,5_1_grt)
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/scripts/detail_route.tcl $(POST_PLACE_TCL)
+	$(call RUN_STAGE,detail_route,5_2_route)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb flow/scripts/final.tcl $(POST_PLACE_TCL) $(SDC)
+	$(call RUN_STAGE,final,6_final)
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
+
+# GDS
+# KLayout reads the LEFs that the technology file names relative to the
+# DEF's folder, so the file is generated for that folder. A DEF streamed
+# with wrong paths loses its signal vias with only a warning.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
+KIT_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+PYTHON_EXE ?= python3
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	mkdir -p $(BUILD)/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD)/objects/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(RESULTS)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=oilfish_sce -rd in_def=$(RESULTS)/6_final.def \
+		-rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+		-rd tech_file=$(BUILD)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || \
+		{ tail -20 $(LOGS)/6_gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/layout_png.py $(RESULTS)/6_final.def $(REPORTS)/6_final.png 800
+
+# hand-off views, each timing model in a session of its own corner
+
+$(VIEWS)/oilfish_sce_ss.lib $(VIEWS)/oilfish_sce.lef &: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/views.tcl $(POST_PLACE_TCL) $(SDC)
+	export VIEW_CORNER=ss; $(call RUN_STAGE,views,6_views_ss)
+
+$(VIEWS)/oilfish_sce_ff.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/views.tcl $(POST_PLACE_TCL) $(SDC)
+	export VIEW_CORNER=ff; $(call RUN_STAGE,views,6_views_ff)
+
+$(VIEWS)/oilfish_sce.%: $(RESULTS)/6_final.%
+	mkdir -p $(VIEWS)
+	cp $< $@
 
 clean-flow:
 	rm -rf $(BUILD)

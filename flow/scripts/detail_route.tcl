@@ -1,0 +1,17 @@
+# Detailed routing on M2 to M7 along the global routes
+
+source flow/scripts/corners.tcl
+
+load_corner_stage 5_1_grt
+
+detailed_route \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -output_drc $reports/5_2_route.drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# ASAP7 has no antenna rules, so this stays clean.
+check_antennas -report_file $reports/5_2_route.antenna.txt
+
+save_stage 5_2_route

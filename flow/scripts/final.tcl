@@ -1,0 +1,41 @@
+# Fill, supplies, the final database, DEF, netlist and SDC, then timing
+# at both corners with extracted parasitics
+
+source flow/scripts/corners.tcl
+
+load_corner_stage 5_2_route
+
+# fill
+# The LVT fill and decap cells are used, since fill counts as leakage and
+# has no timing.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+check_supplies
+
+# final views
+# They are written before extraction, which drops the router's patches.
+save_stage 6_final
+write_def $results/6_final.def
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $results/6_final.v
+write_sdc $results/6_final.sdc
+
+# extracted timing
+# ASAP7 has one set of extraction rules, so both corners read the same
+# parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/6_final.spef
+}
+report_corners 6_final

@@ -1,0 +1,35 @@
+# Global routing, and repair at both corners with its parasitics
+
+source flow/scripts/corners.tcl
+
+load_corner_stage 4_1_cts
+
+# layer capacity
+# The lower layers carry the M1 pin access and the rails' vias, so they
+# keep more room free. This spreads the wiring upward and shortens
+# detailed routing.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners 5_1_grt_before_repair
+
+# repair with global-route parasitics
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -max_utilization 80
+
+# Cells that repair moved or added are legalised, and only their nets are
+# routed again.
+global_route -start_incremental
+fence_regfile_all
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/5_1_grt.congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_corners 5_1_grt
+save_stage 5_1_grt
