@@ -2,9 +2,9 @@ Clock tree and global route trial
 =================================
 
 This trial ran clock tree synthesis, post-tree repair and global routing on
-the place_3 database with stage scripts that are still being written. They
-are not part of this commit, so the figures here are not yet reproducible
-from the repository, and the record is kept for what it decided and found.
+the place_3 database. The clock-tree stage is ``flow/scripts/cts.tcl``
+(``make cts``). The global-route stage was run from an earlier draft of
+``flow/scripts/global_route.tcl``, and the later stages have not run.
 
 Clock tree
 ----------
@@ -52,14 +52,32 @@ BUFx16f in LVT) for 5,942 sinks:
                   55192 cells, SLVT 16.2%, 1111 hold buffers
                   clock-pin slew at most 122.0 ps, 121 pins over 60 ps
 
+The repair itself reached +0.8 ps setup and +10 ps hold. The final
+legalisation then moved cells by 2.1 um on average (58.9 um at most) and
+lengthened the wiring by 8%, which gave the figures above, so the tree stage
+should legalise once after the tree and once after repair. The run of the
+committed stage reported 1,510 hold buffers with a 10 ps hold margin and the
+HB delay cells allowed (4,582 without them). The worst clock-pin slew is the
+root buffer's input, fed from the port over a long wire.
+
 Global route
 ------------
 
 Global routing of the same database with adjustments of 0.5 on M2, 0.35 on M3
 and 0.15 above had no overflow before the tree (M2 60%, M3 54%, M4 51%), but
 after the tree it went into the router's extra iterations to remove overflow
-and had not finished when this record was written. The router also reported
-the scan enable unbuffered:
+and was stopped after 35 minutes at iteration 16 of 50. Two short probe
+routes repeated the same cycle, in which the router dropped the clock nets'
+spacing rules inside the register-file fence, where the per-entry clock
+trees sit:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_compute\/u_regfile\/g_entry\[15\].entry_clk
+
+The next run builds the tree without spacing rules (``-apply_ndr none``) and
+lowers the placement density inside the fence if the congestion stays. The
+router also reported the scan enable unbuffered:
 
 .. code-block:: text
 
