@@ -61,3 +61,16 @@ module, Python 3 and GNU make.
 The test command for CI is `make test`, followed by `make ci-flow`
 (`.ci/run`). Build output goes to `build/`, which is not part of the
 repository.
+
+## Known weaknesses
+
+- Mutant 104 of signoff's draw (bit 2 of the sequencer's drain count) survives.
+  It changes only how long a program that issues no bundle runs (4 cycles
+  against 8), which no port shows at the granularity of AHB accesses.
+- `s_axis_tready` and `m_axis_tvalid` are their flops ANDed with the
+  synchronised core reset, so each leaves a gate rather than a flop. This is
+  the worst path at placement.
+- `scan_en` reaches 5,943 scan-enable pins without a buffer tree, because
+  repair leaves a net under case analysis alone (runs/cts_1.rst).
+- The Makefile redoes a stage when its inputs' dates change, so a fresh
+  checkout rebuilds every stage.
