@@ -38,8 +38,25 @@ RUN_STAGE = mkdir -p $(LOGS) $(REPORTS) && \
 
 CHECK_DB ?= $(RESULTS)/3_1_global_place.odb
 
-.PHONY: test synth floorplan place cts route final views ci-flow check-floorplan clean-flow
+.PHONY: test synth floorplan place cts route final views ci-flow check-floorplan signoff clean-flow FORCE
 .DELETE_ON_ERROR:
+
+# content stamps
+# Stages depend on a stamp of each committed input rather than on the input,
+# and a stamp is rewritten only when the input's sha256 changes, so a fresh
+# checkout reuses a kept build. Stamp recipes carry + to run under make -n,
+# which otherwise takes every stamp as new.
+STAMPS = $(BUILD)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+STAMPED = $(RTL) $(SDC) flow/config.mk $(wildcard flow/scripts/*.tcl) scripts/layout_png.py
+
+$(call stamp,$(STAMPED)): $(STAMPS)/%.sha256: % FORCE
+	+@scripts/stamp.sh $@ $<
+
+# The file list has a stamp of its own, since a file taken out of the list
+# changes no file's content.
+$(STAMPS)/rtl_files.txt: FORCE
+	+@scripts/stamp.sh $@ design.json '$(RTL)'
 
 # model tests, four-state check, and signoff's function checks
 test:
@@ -66,49 +83,57 @@ ci-flow: $(RESULTS)/3_1_global_place.odb
 check-floorplan:
 	DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-$(RESULTS)/1_synth.v: $(RTL) $(SDC) flow/config.mk
+$(RESULTS)/1_synth.v: $(call stamp,$(RTL) $(SDC) flow/config.mk) $(STAMPS)/rtl_files.txt
 	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
 	$(ORFS) synth
 	cp $(RESULTS)/1_2_yosys.v $@
 
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v flow/scripts/floorplan.tcl $(FLOW_TCL) $(SDC)
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v $(call stamp,flow/scripts/floorplan.tcl $(FLOW_TCL) $(SDC))
 	$(call RUN_STAGE,floorplan,2_1_floorplan)
 
-$(RESULTS)/2_2_pdn.odb: $(RESULTS)/2_1_floorplan.odb flow/scripts/pdn.tcl $(FLOW_TCL)
+$(RESULTS)/2_2_pdn.odb: $(RESULTS)/2_1_floorplan.odb $(call stamp,flow/scripts/pdn.tcl $(FLOW_TCL))
 	$(call RUN_STAGE,pdn,2_2_pdn)
 
-$(RESULTS)/2_3_scan.odb: $(RESULTS)/2_2_pdn.odb flow/scripts/scan_replace.tcl $(FLOW_TCL)
+$(RESULTS)/2_3_scan.odb: $(RESULTS)/2_2_pdn.odb $(call stamp,flow/scripts/scan_replace.tcl $(FLOW_TCL))
 	$(call RUN_STAGE,scan_replace,2_3_scan)
 
-$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_3_scan.odb flow/scripts/global_place.tcl \
-		flow/scripts/scan_stitch.tcl $(FLOW_TCL) $(SDC)
+$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_3_scan.odb \
+		$(call stamp,flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(FLOW_TCL) $(SDC))
 	$(call RUN_STAGE,global_place,3_1_global_place)
 
-$(RESULTS)/3_2_repair_design.odb: $(RESULTS)/3_1_global_place.odb flow/scripts/repair_design.tcl $(FLOW_TCL) $(SDC)
+$(RESULTS)/3_2_repair_design.odb: $(RESULTS)/3_1_global_place.odb \
+		$(call stamp,flow/scripts/repair_design.tcl $(FLOW_TCL) $(SDC))
 	$(call RUN_STAGE,repair_design,3_2_repair_design)
 
-$(RESULTS)/3_3_repair_timing.odb: $(RESULTS)/3_2_repair_design.odb flow/scripts/repair_timing.tcl $(FLOW_TCL) $(SDC)
+$(RESULTS)/3_3_repair_timing.odb: $(RESULTS)/3_2_repair_design.odb \
+		$(call stamp,flow/scripts/repair_timing.tcl $(FLOW_TCL) $(SDC))
 	$(call RUN_STAGE,repair_timing,3_3_repair_timing)
 
-$(RESULTS)/3_4_place.odb: $(RESULTS)/3_3_repair_timing.odb flow/scripts/detail_place.tcl $(FLOW_TCL) $(SDC)
+$(RESULTS)/3_4_place.odb: $(RESULTS)/3_3_repair_timing.odb \
+		$(call stamp,flow/scripts/detail_place.tcl $(FLOW_TCL) $(SDC))
 	$(call RUN_STAGE,detail_place,3_4_place)
 
 # stages after placement, with both corners loaded
 POST_PLACE_TCL = $(FLOW_TCL) flow/scripts/corners.tcl
 
-$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_4_place.odb flow/scripts/cts.tcl $(POST_PLACE_TCL) $(SDC)
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_4_place.odb $(call stamp,flow/scripts/cts.tcl $(POST_PLACE_TCL) $(SDC))
 	$(call RUN_STAGE,cts,4_1_cts)
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_1_cts.odb flow/scripts/global_route.tcl $(POST_PLACE_TCL) $(SDC)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_1_cts.odb $(call stamp,flow/scripts/global_route.tcl $(POST_PLACE_TCL) $(SDC))
 	$(call RUN_STAGE,global_route,5_1_grt)
 
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/scripts/detail_route.tcl $(POST_PLACE_TCL)
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call stamp,flow/scripts/detail_route.tcl $(POST_PLACE_TCL))
 	$(call RUN_STAGE,detail_route,5_2_route)
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb flow/scripts/final.tcl $(POST_PLACE_TCL) $(SDC)
+$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb $(call stamp,flow/scripts/final.tcl $(POST_PLACE_TCL) $(SDC))
 	$(call RUN_STAGE,final,6_final)
 
-$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
+# The other files of the final stage follow its database. They are not made
+# a grouped target with it, because make -n then leaves out GDS and views.
+FINAL_FILES = $(addprefix $(RESULTS)/6_final,.def .v .sdc .spef)
+
+$(FINAL_FILES): $(RESULTS)/6_final.odb
+	@test -f $@ || { echo "$@ is missing; delete $< to redo the final stage"; exit 1; }
 
 # GDS
 # KLayout reads the LEFs that the technology file names relative to the
@@ -120,7 +145,7 @@ KIT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t
 KIT_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 PYTHON_EXE ?= python3
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(call stamp,scripts/layout_png.py)
 	mkdir -p $(BUILD)/objects
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(BUILD)/objects/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(RESULTS)
@@ -132,10 +157,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 
 # hand-off views, each timing model in a session of its own corner
 
-$(VIEWS)/oilfish_sce_ss.lib $(VIEWS)/oilfish_sce.lef &: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/views.tcl $(POST_PLACE_TCL) $(SDC)
+VIEW_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(call stamp,flow/scripts/views.tcl $(POST_PLACE_TCL) $(SDC))
+
+$(VIEWS)/oilfish_sce_ss.lib $(VIEWS)/oilfish_sce.lef &: $(VIEW_INPUTS)
 	export VIEW_CORNER=ss; $(call RUN_STAGE,views,6_views_ss)
 
-$(VIEWS)/oilfish_sce_ff.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/views.tcl $(POST_PLACE_TCL) $(SDC)
+$(VIEWS)/oilfish_sce_ff.lib: $(VIEW_INPUTS)
 	export VIEW_CORNER=ff; $(call RUN_STAGE,views,6_views_ff)
 
 $(VIEWS)/oilfish_sce.%: $(RESULTS)/6_final.%
@@ -161,3 +188,23 @@ signoff-own:
 	echo "== xcheck"; tests/xcheck/run.sh || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff-own: FAIL"; exit 1; fi; \
 	echo "signoff-own: PASS"
+
+# whole sign-off from a clean checkout
+# The command and the own checks each run whatever the other gives, and a
+# failure of either is noted in a file, since the recursive make needs a
+# recipe line of its own. The verdict is repeated at the end.
+SIGNOFF_OUT = build/signoff/full
+SIGNOFF_LOG = $(SIGNOFF_OUT).log
+SIGNOFF_FAILED = $(SIGNOFF_OUT).failed
+SIGNOFF_ARGS ?=
+
+signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.odb $(FINAL_FILES) $(RESULTS)/6_final.gds views
+	@mkdir -p $(dir $(SIGNOFF_OUT)); rm -f $(SIGNOFF_LOG) $(SIGNOFF_FAILED)
+	signoff run signoff/oilfish_sce.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || \
+		echo "signoff run" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory signoff-own OWN_DB=$(RESULTS)/6_final.odb || echo "signoff-own" >> $(SIGNOFF_FAILED)
+	@echo "== signoff"; \
+	grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -1 | grep . || \
+		{ echo "no verdict line in $(SIGNOFF_LOG)"; echo "signoff run" >> $(SIGNOFF_FAILED); }; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in $$(sort -u $(SIGNOFF_FAILED) | paste -sd,)"; exit 1; fi; \
+	echo "signoff: signoff run and signoff-own passed, log in $(SIGNOFF_LOG)"

@@ -57,6 +57,25 @@ proc load_corner_stage {name {tree_built 1}} {
   setup_corner_analysis
 }
 
+# Slew at every pin of the nets that the tree builder marked as clock nets,
+# at the worst corner loaded: a list of {iterm ps}, worst first
+proc clock_pin_slews {} {
+  set slews {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      lappend slews [list $iterm [get_property $pin slew_max]]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $slews]
+}
+
 # Setup and hold at each corner, clock skew and latency, cell count and
 # the SLVT share
 proc report_corners {name} {
@@ -86,24 +105,12 @@ proc report_corners {name} {
   }
   lappend lines [format "%s: %d cells, SLVT %.1f%%, %d hold buffers" $name $cells [expr {100.0 * $slvt / $cells}] $hold_buffers]
 
-  # Clock-pin slew, on every pin of the nets that the tree builder marked,
-  # at the worst corner
-  set worst 0.0
+  set slews [clock_pin_slews]
+  set worst [expr {[llength $slews] ? [lindex $slews 0 1] : 0.0}]
   set over 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq ""} {
-        continue
-      }
-      set slew [get_property $pin slew_max]
-      set worst [expr {max($worst, $slew)}]
-      if {$slew > 60.0} {
-        incr over
-      }
+  foreach item $slews {
+    if {[lindex $item 1] > 60.0} {
+      incr over
     }
   }
   lappend lines [format "%s: clock-pin slew at most %.1f ps, %d pins over 60 ps" $name $worst $over]

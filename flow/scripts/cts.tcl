@@ -21,8 +21,119 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -sink_clustering_max_diameter 25 \
+  -apply_ndr none \
   -repair_clock_nets
 report_cts -out_file $reports/4_1_cts.cts.txt
+
+# port drivers
+# Each clock port sits on the south edge, up to 130 um from the tree's root
+# buffer, and the port's driving cell gave 122 ps of slew at the root's
+# input. A BUFx16f beside the port drives that wire instead.
+set block [ord::get_db_block]
+foreach port {core_clk fab_clk} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [expr {[ord::dbu_to_microns [$box yMax]] + 2.0}]
+  set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+  set iterm [sta::sta_to_db_pin [lindex $loads 0]]
+  insert_buffer -net $port -load_pins $loads -buffer_cell $clock_root_buffer \
+    -location [list $x $y] -buffer_name ${port}_port_buffer -net_name ${port}_port
+  [$iterm getNet] setSigType CLOCK
+}
+
+# long clock wires
+# The tree builder splits a gated clock's sinks coarsely, and some of its
+# nets span 140 um of the core (the multiply-add clocks, whose flops stand
+# on both sides of the register file). Signoff limits clock-pin slew to
+# 60 ps at the typical corner. A net with a pin over that figure at the
+# slow corner has its loads split in two at the widest gap between them,
+# and each part gets a buffer at its centre, or halfway from the driver
+# for a single load.
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc split_clock_net {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne ""} {
+    lassign [$driver getAvgXY] ok x0 y0
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+
+  # the widest gap along either axis
+  set groups [list $loads]
+  if {[llength $loads] > 1} {
+    set best 0
+    foreach axis {1 2} {
+      set sorted [lsort -integer -index $axis $loads]
+      for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+        if {$gap > $best} {
+          set best $gap
+          set groups [list [lrange $sorted 0 [expr {$i - 1}]] [lrange $sorted $i end]]
+        }
+      }
+    }
+  }
+
+  foreach group $groups {
+    set x1 0.0
+    set y1 0.0
+    set pins {}
+    foreach load $group {
+      lassign $load iterm x y
+      set x1 [expr {$x1 + $x / double([llength $group])}]
+      set y1 [expr {$y1 + $y / double([llength $group])}]
+      lappend pins [pin_of $iterm]
+    }
+    if {[llength $group] == 1} {
+      set x1 [expr {($x0 + $x1) / 2}]
+      set y1 [expr {($y0 + $y1) / 2}]
+    }
+    set location [list [ord::dbu_to_microns [expr {round($x1)}]] [ord::dbu_to_microns [expr {round($y1)}]]]
+    insert_buffer -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L \
+      -location $location -buffer_name clock_split -net_name clock_split
+    [[lindex $group 0 0] getNet] setSigType CLOCK
+    puts "clock net [$net getName]: [llength $group] loads behind a buffer at $location"
+  }
+}
+
+proc split_clock_wires {limit} {
+  set nets {}
+  foreach item [clock_pin_slews] {
+    lassign $item iterm slew
+    if {$slew > $limit && [lsearch -exact $nets [$iterm getNet]] < 0} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  foreach net $nets {
+    split_clock_net $net
+  }
+  return [llength $nets]
+}
+
+estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+  if {[split_clock_wires 60.0] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 # SRAM clock drivers, which should be their own gates
 foreach pin [get_pins */u_macro/clk] {
@@ -31,9 +142,16 @@ foreach pin [get_pins */u_macro/clk] {
   puts "SRAM clock: [get_full_name $pin] from [get_full_name $driver]"
 }
 
+# The tree's buffers are legalised before repair, so that repair sees
+# their final wires.
+fence_regfile_all
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+
 # Port delays move to the mean clock arrival once the tree is built.
 set ::clock_tree_built 1
 read_sdc $func_sdc
+free_scan_enable
 estimate_parasitics -placement
 report_corners 4_1_cts_before_repair
 
@@ -44,9 +162,14 @@ report_corners 4_1_cts_before_repair
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -max_utilization 80
 
-# About 4,600 hold buffers crowd the areas around the SRAM inputs and the
-# host and stream-out registers, where the default reach of 27 um left 24
-# cells without a site.
+# Hold buffers crowd the areas around the SRAM inputs and the host and
+# stream-out registers, where the default reach of 27 um left cells without
+# a site. Legalisation moved cells by 2 um on average and undid the repair
+# (+0.8 to -26.4 ps), so a second round repairs what it broke.
+fence_regfile_all
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -max_utilization 80
 fence_regfile_all
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
