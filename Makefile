@@ -189,6 +189,13 @@ signoff-own:
 	if [ $$status -ne 0 ]; then echo "signoff-own: FAIL"; exit 1; fi; \
 	echo "signoff-own: PASS"
 
+# each own check on a broken copy of a database after the clock tree
+SELFTEST_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/4_1_cts.odb)
+
+.PHONY: selftest-own
+selftest-own:
+	scripts/own_checks_selftest.sh $(SELFTEST_DB)
+
 # whole sign-off from a clean checkout
 # The command and the own checks each run whatever the other gives, and a
 # failure of either is noted in a file, since the recursive make needs a

@@ -68,7 +68,7 @@ if {[llength $built] < [llength $clocks]} {
     }
   }
   set reason "no clock tree on [join $missing {, }]"
-  foreach item {port_skew insertion_delay} {
+  foreach item {insertion_delay} {
     if {$post_cts} {
       verdict $item 0 "not judged: $reason in a database after the clock tree stage"
     } else {
@@ -79,6 +79,7 @@ if {[llength $built] < [llength $clocks]} {
 } else {
   set ::clock_tree_built 1
   read_constraints
+  set_case_analysis 0 [get_ports scan_en]
   setup_analysis
   set spef [file rootname $::env(DB)].spef
   if {[file exists $spef]} {
@@ -92,40 +93,15 @@ if {[llength $built] < [llength $clocks]} {
     puts "parasitics estimated from placement"
   }
 
-  # registers on port paths, in the functional mode
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {[get_name $port] ni {core_rst_n fab_rst_n}} {
-      lappend inputs $port
-    }
-  }
-  set at_ports {}
-  # A port's name has no hierarchy divider, and every cell pin's has one.
-  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [$path pin]
-    if {[string first / [get_full_name $pin]] >= 0} {
-      dict set at_ports [get_full_name [$pin instance]] 1
-    }
-  }
-  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-    if {[string first / [get_full_name $pin]] >= 0} {
-      dict set at_ports [get_full_name [$pin instance]] 1
-    }
-  }
-
   # Latency at each register is midway between its early and late arrival,
   # with the derates of the constraints.
   foreach clock $clocks {
     set latencies {}
-    set port_latencies {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
       set early [get_property $pin arrival_min_rise]
       set late [get_property $pin arrival_max_rise]
       set latency [expr {($early + $late) / 2.0}]
       lappend latencies $latency
-      if {[dict exists $at_ports [get_full_name [$pin instance]]]} {
-        lappend port_latencies $latency
-      }
     }
     set count [llength $latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
@@ -133,15 +109,6 @@ if {[llength $built] < [llength $clocks]} {
     set most [tcl::mathfunc::max {*}$latencies]
     verdict insertion_delay_$clock [expr {$count > 0}] \
       [format "%d registers, latency min %.1f max %.1f mean %.1f ps, skew %.1f ps" $count $least $most $mean [expr {$most - $least}]]
-
-    if {[llength $port_latencies] == 0} {
-      verdict port_skew_$clock 0 "no port registers found"
-      continue
-    }
-    set apart [tcl::mathfunc::max {*}[lmap latency $port_latencies {expr {abs($latency - $mean)}}]]
-    verdict port_skew_$clock [expr {$apart <= 30.0}] \
-      [format "%d port registers at most %.1f ps from the mean, limit 30 ps (latency %.1f to %.1f ps)" \
-        [llength $port_latencies] $apart [tcl::mathfunc::min {*}$port_latencies] [tcl::mathfunc::max {*}$port_latencies]]
   }
 }
 

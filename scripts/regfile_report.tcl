@@ -122,6 +122,7 @@ foreach iterm [$net getITerms] {
 }
 set ::clock_tree_built $tree
 read_constraints
+set_case_analysis 0 [get_ports scan_en]
 setup_analysis
 set spef [file rootname $::env(DB)].spef
 if {[file exists $spef]} {

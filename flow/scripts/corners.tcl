@@ -54,7 +54,17 @@ proc load_corner_stage {name {tree_built 1}} {
   read_db $::results/$name.odb
   set ::clock_tree_built $tree_built
   read_constraints
+  scan_enable_hold_only
   setup_corner_analysis
+}
+
+# From the clock tree on, the scan enable keeps only its hold paths. Its
+# buffer tree is built by then, and the chain that repair made for 5,943
+# pins misses the functional period by up to 126 ps, which repair would
+# chase. Sign-off holds the enable constant in both modes, so it times no
+# path from it.
+proc scan_enable_hold_only {} {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Slew at every pin of the nets that the tree builder marked as clock nets,

@@ -152,6 +152,7 @@ check_placement -verbose
 set ::clock_tree_built 1
 read_sdc $func_sdc
 free_scan_enable
+scan_enable_hold_only
 estimate_parasitics -placement
 report_corners 4_1_cts_before_repair
 

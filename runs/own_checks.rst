@@ -1,0 +1,107 @@
+Own checks on broken inputs
+===========================
+
+The project's own sign-off checks are the ones that ``make signoff-own``
+runs: the floorplan and scan check, the SLVT share and clock-tree check, the
+register-file report, the scan shift simulation and the four-state check. We
+ran each of them once on a good database and then on copies with one fault
+each, to see that every check fails, exits non-zero and names the broken
+item. ``scripts/own_checks_selftest.sh`` repeats this on any database after
+the clock tree stage. It copies the database to ``build/selftest/``, makes the
+faulty databases there with ``scripts/selftest/break_db.tcl``, and makes the
+four-state fault by applying ``tests/cases/own_checks/stream_out_tlast_reset.patch``
+to a copy of the RTL. The project's own RTL, tests and build stay untouched.
+
+A case counts as detected only when the check exits non-zero, prints its
+closing verdict line, and prints a failing line for the expected item that
+contains the expected name. The same item must pass on the good database. A
+crash or a time-out gives no verdict line, so it fails the selftest, and so
+does a missing tool. We confirmed this with an ``openroad`` that crashed on
+the pin case after printing its failing line, and with a ``PATH`` without
+OpenROAD and Yosys.
+
+Run own_checks_1
+----------------
+
+The good database was ``4_1_cts.odb`` of the clock-tree stage at commit
+``c8c7423``, with ``check_targets.tcl`` and ``regfile_report.tcl`` as
+committed with this record. They hold ``scan_en`` at 0 by case analysis,
+because the flow leaves it free, and the clock check no longer judges skew at
+port registers, which signoff judges itself. The run was on 2026-12-26 and took 6 min 35 s on
+four threads. On the good database every check passed except the register-file
+report, which failed its read slack:
+
+.. code-block:: text
+
+   PASS slvt_share               16.4% SLVT (9123 of 55680 standard cells), limit 35%
+   PASS insertion_delay_core_clk 5822 registers, latency min 319.5 max 462.0 mean 350.8 ps, skew 142.5 ps
+   PASS bounding_box       (35.37, 5.67) to (122.80, 78.03) um, 87.4 x 72.4 um, 27.7% of the core (22871 um2), limit 30%
+        to unit inputs     -3.0 ps, u_compute/u_mac2/result[19]$_DFF_P_/QN to u_compute/u_store/st_wr_data[19]$_DFF_P_/D
+   FAIL read_slack         worst read slack -3.0 ps
+   SCAN PASS: 8 chains
+   XCHECK PASS: no control output unknown in 400 fab_clk cycles after both resets
+
+The read-slack failure is a timing miss of this database on a bypass path
+from a multiply-add result to the store data, which the report covers by
+design, and it is left to the timing work. Every case below was detected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Item that fails
+     - Result
+   * - check_floorplan
+     - a standard cell (``u_host_core/hold12322``) moved into the middle of the keep-out
+     - ``keepout_cells``, naming the cell
+     - detected
+   * - check_floorplan
+     - ``u_bundle_ram`` moved east on the SRAM grid until its corner is 3 um inside the keep-out
+     - ``srams`` (u_bundle_ram in the keep-out), and ``keepout_cells`` with it
+     - detected
+   * - check_floorplan
+     - keep-out blockage on M5 removed
+     - ``keepout_blockage`` (no routing blockage on M5)
+     - detected
+   * - check_floorplan
+     - ``s_axis_tvalid`` moved from the west edge to the east edge on M4
+     - ``pins`` (s_axis_tvalid on the east edge, M4)
+     - detected
+   * - check_floorplan
+     - one register-file flop (``bypass_select[0]``) moved to the west edge, halfway up the core
+     - ``regfile_region`` (bounding box 38.5% of the core)
+     - detected
+   * - check_floorplan
+     - SI of the 400th flop of chain 3 (``u_memunit/write_data[74]``) left unconnected
+     - ``scan_chains`` (chain 3 open)
+     - detected
+   * - check_targets
+     - LVT cells swapped to their SLVT twins in database order until 40% of the cells are SLVT
+     - ``slvt_share`` (40.0% SLVT)
+     - detected
+   * - check_targets
+     - core_clk port cut from its root buffer
+     - ``insertion_delay`` (no clock tree on core_clk after the clock tree stage)
+     - detected
+   * - regfile_report
+     - the register-file flop moved as above
+     - ``bounding_box`` (121.7 x 72.4 um, 38.5% of the core)
+     - detected
+   * - scan_shift
+     - the open chain 3 as above
+     - chain trace (chain 3 open after 399 flops)
+     - detected
+   * - scan_shift
+     - SE of the 400th flop of chain 5 (``u_host_core/hb_wdata[74]``) driven by a tie-low cell, so the chain traces whole but that flop never shifts
+     - shift of chain 5 (walking one not seen as one pulse, 453 of 863 random bits wrong)
+     - detected
+   * - xcheck
+     - the reset of ``out_last`` removed from a copy of the stream-out RTL
+     - ``m_axis_tlast`` unknown after both resets (1,954 samples)
+     - detected
+
+Not exercised: the ``outline``, ``utilization``, ``keepout_wires`` and
+``routing_layers`` items of the floorplan check, and the read slack of the
+register-file report, which already fails on this database and so has no
+passing baseline to break.
