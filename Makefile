@@ -70,7 +70,7 @@ place: $(RESULTS)/3_4_place.odb
 
 cts: $(RESULTS)/4_1_cts.odb
 
-route: $(RESULTS)/5_2_route.odb
+route: $(RESULTS)/5_3_eco.odb
 
 final: $(RESULTS)/6_final.gds
 
@@ -125,15 +125,22 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_1_cts.odb $(call stamp,flow/scripts/global_
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call stamp,flow/scripts/detail_route.tcl $(POST_PLACE_TCL))
 	$(call RUN_STAGE,detail_route,5_2_route)
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb $(call stamp,flow/scripts/final.tcl $(POST_PLACE_TCL) $(SDC))
+$(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_route.odb $(call stamp,flow/scripts/eco.tcl $(POST_PLACE_TCL) $(SDC))
+	$(call RUN_STAGE,eco,5_3_eco)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_3_eco.odb $(call stamp,flow/scripts/final.tcl $(POST_PLACE_TCL) $(SDC))
 	$(call RUN_STAGE,final,6_final)
 
 # The other files of the final stage follow its database. They are not made
 # a grouped target with it, because make -n then leaves out GDS and views.
-FINAL_FILES = $(addprefix $(RESULTS)/6_final,.def .v .sdc .spef)
+FINAL_FILES = $(addprefix $(RESULTS)/6_final,.def .v .spef)
 
 $(FINAL_FILES): $(RESULTS)/6_final.odb
 	@test -f $@ || { echo "$@ is missing; delete $< to redo the final stage"; exit 1; }
+
+# hand-off constraints, read afresh without the flow's own settings
+$(RESULTS)/6_final.sdc: $(RESULTS)/6_final.odb $(call stamp,flow/scripts/sdc.tcl $(FLOW_TCL) $(SDC))
+	$(call RUN_STAGE,sdc,6_final_sdc)
 
 # GDS
 # KLayout reads the LEFs that the technology file names relative to the
@@ -205,7 +212,7 @@ SIGNOFF_LOG = $(SIGNOFF_OUT).log
 SIGNOFF_FAILED = $(SIGNOFF_OUT).failed
 SIGNOFF_ARGS ?=
 
-signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.odb $(FINAL_FILES) $(RESULTS)/6_final.gds views
+signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.odb $(FINAL_FILES) $(RESULTS)/6_final.sdc $(RESULTS)/6_final.gds views
 	@mkdir -p $(dir $(SIGNOFF_OUT)); rm -f $(SIGNOFF_LOG) $(SIGNOFF_FAILED)
 	signoff run signoff/oilfish_sce.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || \
 		echo "signoff run" >> $(SIGNOFF_FAILED)

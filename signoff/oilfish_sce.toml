@@ -1,6 +1,9 @@
 include = ["signoff/oilfish_sce.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# a flat block of 55,000 cells; every tool's time-out is multiplied by this
+patience = 4
+
 # the database judged; -D stage=3_4_place looks at the placed design
 [vars]
 stage = "6_final"

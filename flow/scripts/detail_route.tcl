@@ -4,9 +4,8 @@ source flow/scripts/corners.tcl
 
 load_corner_stage 5_1_grt
 
+# The layers come from set_routing_layers (M2 to M7).
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $reports/5_2_route.drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1

@@ -3,7 +3,7 @@
 
 source flow/scripts/corners.tcl
 
-load_corner_stage 5_2_route
+load_corner_stage 5_3_eco
 
 # fill
 # The LVT fill and decap cells are used, since fill counts as leakage and
@@ -27,7 +27,6 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical_masters $results/6_final.v
-write_sdc $results/6_final.sdc
 
 # extracted timing
 # ASAP7 has one set of extraction rules, so both corners read the same

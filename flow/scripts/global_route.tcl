@@ -6,11 +6,12 @@ load_corner_stage 4_1_cts
 
 # layer capacity
 # The lower layers carry the M1 pin access and the rails' vias, so they
-# keep more room free. This spreads the wiring upward and shortens
-# detailed routing.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.15
+# keep more room free. With 0.50, 0.35 and 0.15 the router was still
+# removing overflow after 15 of its extra iterations on the placed tree;
+# with these it had none after 9 (M2 59%, M3 53%, M4 55%).
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt.congestion.rpt -verbose
