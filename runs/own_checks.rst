@@ -9,7 +9,7 @@ each, to see that every check fails, exits non-zero and names the broken
 item. ``scripts/own_checks_selftest.sh`` repeats this on any database after
 the clock tree stage. It copies the database to ``build/selftest/``, makes the
 faulty databases there with ``scripts/selftest/break_db.tcl``, and makes the
-four-state fault by applying ``tests/cases/own_checks/stream_out_tlast_reset.patch``
+four-state fault by applying ``tests/own_checks/stream_out_tlast_reset.patch``
 to a copy of the RTL. The project's own RTL, tests and build stay untouched.
 
 A case counts as detected only when the check exits non-zero, prints its

@@ -117,7 +117,7 @@ make_rtl_fault() {
   mkdir -p "$folder/root"
   cp -r "$root/rtl" "$folder/root/rtl"
   ln -s "$root/design.json" "$folder/root/design.json"
-  patch -s -p1 -d "$folder/root" <"$root/tests/cases/own_checks/$1.patch" >"$folder/patch.log" 2>&1
+  patch -s -p1 -d "$folder/root" <"$root/tests/own_checks/$1.patch" >"$folder/patch.log" 2>&1
 }
 
 detected=0
