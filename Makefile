@@ -38,7 +38,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(REPORTS) && \
 
 CHECK_DB ?= $(RESULTS)/3_1_global_place.odb
 
-.PHONY: test synth floorplan place cts route final views ci-flow check-floorplan signoff clean-flow FORCE
+.PHONY: test synth floorplan place cts route eco final views ci-flow check-floorplan signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # content stamps
@@ -70,7 +70,9 @@ place: $(RESULTS)/3_4_place.odb
 
 cts: $(RESULTS)/4_1_cts.odb
 
-route: $(RESULTS)/5_3_eco.odb
+route: $(RESULTS)/5_2_route.odb
+
+eco: $(RESULTS)/5_3_eco.odb
 
 final: $(RESULTS)/6_final.gds
 
@@ -125,10 +127,12 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_1_cts.odb $(call stamp,flow/scripts/global_
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call stamp,flow/scripts/detail_route.tcl $(POST_PLACE_TCL))
 	$(call RUN_STAGE,detail_route,5_2_route)
 
+# The routed ECO is a stage of its own and not yet part of the chain to the
+# final database, since it has not run.
 $(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_route.odb $(call stamp,flow/scripts/eco.tcl $(POST_PLACE_TCL) $(SDC))
 	$(call RUN_STAGE,eco,5_3_eco)
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_3_eco.odb $(call stamp,flow/scripts/final.tcl $(POST_PLACE_TCL) $(SDC))
+$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb $(call stamp,flow/scripts/final.tcl $(POST_PLACE_TCL) $(SDC))
 	$(call RUN_STAGE,final,6_final)
 
 # The other files of the final stage follow its database. They are not made

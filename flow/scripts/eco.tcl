@@ -52,7 +52,7 @@ foreach item [clock_pin_slews] {
   set location [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   insert_buffer -load_pins $pin -buffer_cell $clock_root_buffer -location $location \
-    -buffer_name clock_repeater -net_name clock_repeater
+    -buffer_name clock_repeater -net_name clock_repeater_net
   [$iterm getNet] setSigType CLOCK
   puts [format "clock pin %s/%s at %.1f ps: repeater at %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew $location]
 }

@@ -3,7 +3,7 @@
 
 source flow/scripts/corners.tcl
 
-load_corner_stage 5_3_eco
+load_corner_stage 5_2_route
 
 # fill
 # The LVT fill and decap cells are used, since fill counts as leakage and
@@ -13,6 +13,18 @@ filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L D
 check_placement -verbose
 global_connect
 check_supplies
+
+# names
+# The tree stage gave each split buffer and its output net the same name,
+# which a Verilog netlist cannot hold, so such nets are renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "net $name renamed"
+  }
+}
 
 # final views
 # They are written before extraction, which drops the router's patches.
