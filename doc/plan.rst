@@ -186,6 +186,29 @@ in front of every SRAM, enabled only in its access cycles.
 The block is one flat level, so flat timing across a hierarchy does not apply:
 signoff times the whole layout at once.
 
+Clock trees
+-----------
+
+Each clock has one tree in LVT buffers (BUFx8 and BUFx12, with a BUFx16f
+root), built after placement with leaf clusters of at most 25 um. Every clock
+gate is a sink of its clock's tree and drives a tree of its own, so the SRAM
+clock pins hang behind their wrappers' gates on the register tree and need no
+macro tree. The tree's wires are estimated on M5 (19 ohm/um) rather than at
+the platform's 51 ohm/um, and the trees carry no spacing rule, because the
+per-entry trees inside the register-file fence made global routing drop them
+anyway.
+
+Signoff allows 60 ps of slew at every clock pin at the typical corner, and
+the tree is built to that figure at the slow corner. Two steps follow the
+tree builder. A BUFx16f beside each clock port drives the wire to the root,
+which is up to 130 um long because the clock pins are on the south edge. A
+clock net with a pin over the limit is then split at the widest gap between
+its loads, each part behind a BUFx12 at its centre. This mainly serves the
+gated multiply-add clocks, whose flops stand on both sides of the register
+file. The constraints are read again with the tree built, so that port delays
+count from the mean clock arrival, and setup and hold are repaired at the
+slow and fast corners together, in two rounds with legalisation after each.
+
 Test
 ----
 
@@ -195,6 +218,13 @@ chain 0 holds the fab_clk flops and chains 1 to 7 the core_clk flops, so the
 two clocks never share a chain, and no chain ends on a synchroniser's first
 stage. ``scan_en`` and ``test_mode`` are 0 in ``func`` and 1 in ``shift``,
 where both clocks run at 100 MHz.
+
+The flow leaves ``scan_en`` free, although the functional constraints hold
+it at 0. Repair then buffers its 5,943 pins, which it skips for a net under
+case analysis, and hold repair sees the shift paths. Global placement holds
+it at 0, because the unbuffered net made the placer's timing weights diverge,
+and from the tree on only its hold paths are timed, since sign-off holds it
+constant in both modes.
 
 .. list-table:: Scan chains (place_3)
    :header-rows: 1
@@ -356,3 +386,26 @@ range. The fold kernel needs 17 live entries, so 20 keeps its rate.
      - 154
    * - whole design
      - 60,406
+
+Freeze
+------
+
+The RTL is frozen at commit ``65e5ef2``, the last commit that changed a file
+under ``rtl/``. The first full pass to GDS found no reason for an RTL change,
+so the frozen RTL is the one that passed the testbench, coverage and mutants.
+A later RTL change needs a reason from a report, a review or a failing test,
+and is made as an ECO on the frozen design.
+
+The outline is frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Die
+     - 187.92 x 125.28 um (23,543 um2)
+   * - Core
+     - 185.76 x 123.12 um (22,871 um2), inset 1.08 um on every side
+   * - Keep-out
+     - 25 x 25 um in the north-east corner of the core

@@ -67,3 +67,13 @@ corner in ``func``. Each row names its record.
      - not routed
      - not read
      - cts_1.rst
+   * - route_1
+     - 6801f9c
+     - detailed route (running at this record)
+     - -0.061 (global route)
+     - not read
+     - +0.010 (fast, global route)
+     - 0
+     - not finished
+     - 7,728 (tree)
+     - route_1.rst
