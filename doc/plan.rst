@@ -391,8 +391,9 @@ Freeze
 ------
 
 The RTL is frozen at commit ``65e5ef2``, the last commit that changed a file
-under ``rtl/``. The first full pass to GDS found no reason for an RTL change,
-so the frozen RTL is the one that passed the testbench, coverage and mutants.
+under ``rtl/``. The runs through global routing (runs/route_1.rst) gave no
+reason for an RTL change, so the frozen RTL is the one that passed the
+testbench, coverage and mutants.
 A later RTL change needs a reason from a report, a review or a failing test,
 and is made as an ECO on the frozen design.
 
