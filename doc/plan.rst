@@ -226,7 +226,7 @@ it at 0, because the unbuffered net made the placer's timing weights diverge,
 and from the tree on only its hold paths are timed, since sign-off holds it
 constant in both modes.
 
-.. list-table:: Scan chains (place_3)
+.. list-table:: Scan chains (route_1)
    :header-rows: 1
 
    * - Chain
@@ -235,15 +235,21 @@ constant in both modes.
    * - 0
      - fab_clk
      - 92
-   * - 1 to 6
+   * - 1 to 3, 6
      - core_clk
      - 831 each
+   * - 4
+     - core_clk
+     - 832
+   * - 5
+     - core_clk
+     - 830
    * - 7
      - core_clk
      - 827
 
-The SDFH scan flops have only an inverted output, so every core chain
-inverts and chain 0, with an even count, does not. The scan shift simulation
+The SDFH scan flops have only an inverted output, so a chain with an odd
+count inverts and one with an even count (0, 4 and 5) does not. The scan shift simulation
 (``make signoff-own``) shifts a walking one and a random pattern through every
 chain and checks each length and inversion.
 

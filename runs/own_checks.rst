@@ -101,7 +101,19 @@ design, and it is left to the timing work. Every case below was detected.
      - ``m_axis_tlast`` unknown after both resets (1,954 samples)
      - detected
 
-Not exercised: the ``outline``, ``utilization``, ``keepout_wires`` and
-``routing_layers`` items of the floorplan check, and the read slack of the
+Run own_checks_2
+----------------
+
+On the final database of route_1 the floorplan check stopped at
+``keepout_wires``, because a routed net's ``dbWire`` bounding box is not
+readable from Tcl in this OpenROAD build. The check now walks each signal
+wire's paths with the wire decoder and tests every segment against the
+keep-out. On the final database it passed (0 wires inside, 22 s). With the
+keep-out moved by hand to a 25 x 25 um box in the middle of the core, it
+failed with 5,336 wires inside, as it should. This case is a one-off run and
+is not in the selftest script.
+
+Not exercised by the selftest: the ``outline``, ``utilization``,
+``keepout_wires`` and ``routing_layers`` items of the floorplan check, and the read slack of the
 register-file report, which already fails on this database and so has no
 passing baseline to break.

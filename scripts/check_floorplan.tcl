@@ -28,6 +28,34 @@ proc overlaps {a b} {
   expr {[$a xMin] < [lindex $b 2] && [lindex $b 0] < [$a xMax] && [$a yMin] < [lindex $b 3] && [lindex $b 1] < [$a yMax]}
 }
 
+# Each routed segment of a signal wire, as the decoder walks its paths
+# (opcodes: 0 path, 1 junction, 2 short, 4 point, 5 extended point,
+# 12 end). dbWire's own bounding box is not readable from Tcl.
+set decoder [odb::dbWireDecoder]
+proc wire_in_keepout {wire keepout} {
+  lassign $keepout x0 y0 x1 y1
+  set decoder $::decoder
+  $decoder begin $wire
+  set last {}
+  while {[set op [$decoder next]] != 12} {
+    if {$op in {0 1 2}} {
+      set last {}
+    } elseif {$op in {4 5}} {
+      lassign [$decoder getPoint] x y
+      if {$last eq ""} {
+        set last [list $x $y]
+      }
+      lassign $last px py
+      if {min($x, $px) < $x1 && $x0 < max($x, $px) && min($y, $py) < $y1 && $y0 < max($y, $py) ||
+          ($x > $x0 && $x < $x1 && $y > $y0 && $y < $y1)} {
+        return 1
+      }
+      set last [list $x $y]
+    }
+  }
+  return 0
+}
+
 set keepout_size 25.0
 set keepout [list [expr {[$core xMax] - round($keepout_size * $dbu)}] [expr {[$core yMax] - round($keepout_size * $dbu)}] \
   [$core xMax] [$core yMax]]
@@ -106,10 +134,7 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "NULL" && [overlaps $box $keepout]} {
-      incr wires
-    }
+    incr wires [wire_in_keepout $wire $keepout]
   }
 }
 foreach bterm [$block getBTerms] {

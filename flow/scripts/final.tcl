@@ -6,10 +6,15 @@ source flow/scripts/corners.tcl
 load_corner_stage 5_2_route
 
 # fill
-# The LVT fill and decap cells are used, since fill counts as leakage and
-# has no timing.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each Vt needs fill of its own beside its cells (DPL-0050 for SLVT), so the
+# LVT and SLVT fill and decap cells are both given.
+set fill_masters {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 check_supplies
