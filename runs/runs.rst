@@ -68,12 +68,12 @@ corner in ``func``. Each row names its record.
      - not read
      - cts_1.rst
    * - route_1
-     - 6801f9c
-     - detailed route (running at this record)
-     - -0.061 (global route)
-     - not read
-     - +0.010 (fast, global route)
-     - 0
-     - not finished
-     - 7,728 (tree)
+     - cbbc038
+     - GDS, whole signoff run
+     - -0.167 (signoff; -0.061 at global route)
+     - -2.254
+     - +0.001 (FF)
+     - 0 (global route)
+     - 2,257 router violations, 59 markers beyond stock
+     - 7,766
      - route_1.rst

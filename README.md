@@ -8,7 +8,7 @@ tiles streamed in on AXI4-Stream into folded tiles streamed out, with AHB-Lite
 for control. It is hardened flat on ASAP7 at a 1.125 GHz core clock with nine
 SRAM macros.
 
-![Placed layout](runs/route_1_place.png)
+![Routed layout](runs/route_1.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with its
 floorplan, clocking and budgets is [doc/plan.rst](doc/plan.rst), and the design
@@ -17,33 +17,40 @@ review is [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Status
 
-The design is not signed off. The flow runs from synthesis through clock
-trees and global routing without overflow, and a first detailed route is in
-progress. GDS, the hand-off views and a whole signoff run are still open, so
-no figure below comes from a routed and extracted layout. Every open check is
-listed in signoff/pending. Figures come from commit `6801f9c` (the flow
-stages) and the runs named in the table (runs/route_1.rst).
+The design is not signed off. The first full pass ran from synthesis to a
+filled layout, a GDS, the hand-off views and a whole signoff run in both
+modes (runs/route_1.rst). Its detailed route was capped at six iterations
+and left 2,257 router violations, so routing, DRC and LVS are open, as are
+setup at SS (-167.2 ps on mac2) and 171 slew misses on register-file nets.
+Every other signoff check passes on that layout, and the open items are in
+signoff/pending. The routed ECO stage is written but has not run. Figures
+come from commit `cbbc038` (the flow as run) and the runs named in the table.
 
 The RTL is frozen at commit `65e5ef2`, and the outline with it: die
-187.92 x 125.28 um, core 185.76 x 123.12 um (doc/plan.rst, Freeze).
+187.92 x 125.28 um (23,543 um2), core 185.76 x 123.12 um (doc/plan.rst,
+Freeze).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, WNS >= 0 at sign-off | WNS -60.7 ps at global route (global-route parasitics, 5% derates, 27 ps uncertainty); +2.4 ps after the clock tree | route_1 |
-| Hold at FF | WNS >= 0 at sign-off | +9.7 ps at global route (10 ps repair margin) | route_1 |
-| Fold of 4,096 extension entries | at most 13,000 cycles | 11,810 cycles | bench `test=workload` |
+| Core clock at SS, 0.63 V, 100 C | 889 ps, setup WNS >= 0 | -167.2 ps at SS (82 endpoints, mac2), +4.6 ps at TT, +104.3 ps at FF | route_1, signoff |
+| Hold | WNS >= 0 at every corner | +15.2 ps SS, +10.6 ps TT, +0.6 ps FF | route_1, signoff |
+| Scan shift at 100 MHz | setup and hold met | setup +554.8 ps at SS, hold as above | route_1, signoff |
+| Fold of 4,096 extension entries | at most 13,000 cycles | 11,810 cycles | signoff bench |
 | Result latencies | MAC 8, add/sub 4, LOAD and GATHER 5 | exact, checked at the latency and one cycle before | bench `test=collide` |
-| Cells | about 50,000 | 55,690 at global route (53,143 placed) | route_1 |
+| Cells | about 50,000 | 55,690 placed (7,766 um2), 56,939 after synthesis | route_1, signoff |
 | Register-file entries | 20 to 32 | 20 | synth_1 |
-| Register-file bounding box | at most 30% of the core | 27.2%, worst read slack +146.5 ps at global route | route_1 (`make signoff-own`) |
-| SLVT share | at most 35% of cells | 16.4% | route_1 (`make signoff-own`) |
-| Outline | 1.5:1, 48% starting utilization | die 187.92 x 125.28 um, core 185.76 x 123.12 um, 48.0% at the floorplan, 51.5% at global route | route_1 (`make signoff-own`) |
-| Keep-out | 25 x 25 um north-east, all layers | empty, blocked on M1 to M9 | route_1 (`make signoff-own`) |
-| Scan | full scan, core and fab never in one chain | 8 chains (92, 831, 831, 831, 832, 830, 831, 827 flops) | route_1 (`make signoff-own`) |
-| Clock-pin slew | 60 ps at the typical corner | 59.5 ps at SS after the tree; 33 pins over 60 ps at SS with global-route parasitics (worst 117 ps) | route_1 |
-| Clock insertion delay | none given | core_clk 285 to 422 ps at SS (mean 329), fab_clk 92 to 97 ps | route_1 (`make signoff-own`) |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS, sign-off | SIGNOFF PASS | not run | |
+| Register-file bounding box | at most 30% of the core | 27.2%; worst read slack -6.5 ps | route_1, `make signoff-own` |
+| SLVT share | at most 35% of cells | 16.4% | route_1, `make signoff-own` |
+| Outline | 1.5:1, 48% starting utilization | die 187.92 x 125.28 um, core 185.76 x 123.12 um, 48.0% at the floorplan | route_1, `make signoff-own` |
+| Keep-out | 25 x 25 um north-east, all layers | empty of cells and wires, blocked on M1 to M9 | route_1, `make signoff-own` |
+| Scan | full scan, core and fab never in one chain | 8 chains (92, 831, 831, 831, 832, 830, 831, 827 flops), shift simulation passes on all | route_1, `make signoff-own` |
+| Clock-pin slew | 60 ps at TT | 48.8 ps | route_1, signoff |
+| Port-register skew | signoff's limit | 37.8 ps from the mean | route_1, signoff |
+| Power | none given | 45.0 mW over the fold workload, 24.1 mW of it in the SRAMs | route_1, signoff |
+| Static IR drop | 3% per rail | 1.44% (10.1 mV) at the worst bump alignment | route_1, signoff |
+| Slew, capacitance, fanout | Liberty's limits | 171 pins over 320 ps at SS, worst 425 ps | route_1, signoff |
+| Routing, DRC, LVS | clean | 2,257 router violations; 59 DRC markers beyond a stock block's; 193 shorts | route_1, signoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | route_1, signoff |
 
 ## Tools
 
@@ -57,7 +64,8 @@ module, Python 3 and GNU make.
 | Command | What it does |
 |---|---|
 | `make test` | the reference model's tests, the four-state check in Icarus, and signoff's lock, design, bench, coverage and mutants checks; ends with a count line |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow through synthesis, floorplan, power grid and scan, placement, clock trees, global and detailed routing with the routed ECO, and fill with the GDS |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow through synthesis, floorplan, power grid and scan, placement, clock trees, global and detailed routing, and fill with the GDS |
+| `make eco` | the routed ECO on the detailed route (extracted parasitics, clock repeaters, setup and hold repair, rerouting of changed nets); written, not yet run, and not yet in the chain to `make final` |
 | `make views` | the hand-off views: LEF, Liberty at SS and FF (each in a session of its own), netlist, SPEF, SDC and GDS |
 | `make signoff` | everything from a clean checkout to GDS and the views, then `signoff run` whole and `make signoff-own`; fails if either fails |
 | `make ci-flow` | synthesis through global placement, the floorplan and scan check, and `signoff run --early` |
@@ -78,8 +86,13 @@ changes, through sha256 stamps under `build/`.
 - `s_axis_tready` and `m_axis_tvalid` are their flops ANDed with the
   synchronised core reset, so each leaves a gate rather than a flop.
 - The placer puts most of mac2 and part of mac1 west of the register-file
-  fence, while the plan has them east of it, and the east side stands at 85
-  to 93% density. The worst setup paths after routing are in mac2.
+  fence, while the plan has them east of it, and the core outside the fence
+  stands at 75 to 93% density while the fence is at about 38%. The worst
+  setup paths and the router's unresolved violations come from this.
+- Detailed routing is capped at six iterations, so the layout keeps 2,257
+  router violations. The routed ECO stage has not run.
+- The tree stage names each split buffer and its output net alike, and the
+  final stage renames the nets. The names should be apart from the start.
 - Global placement diverges and reverts to a snapshot at overflow 0.19 to
   0.20 in every variant tried, so the placement is not fully spread.
 - The four-state check excludes `ahb_hrdata` and `m_axis_tdata` by design,
