@@ -22,8 +22,9 @@ filled layout, a GDS, the hand-off views and a whole signoff run in both
 modes (runs/route_1.rst). Its detailed route was capped at six iterations
 and left 2,257 router violations, so routing, DRC and LVS are open, as are
 setup at SS (-167.2 ps on mac2) and 171 slew misses on register-file nets.
-Every other signoff check passes on that layout, and the open items are in
-signoff/pending. The routed ECO stage is written but has not run. Figures
+Every other signoff check passes on that layout or has nothing to judge. Of
+the project's own checks, the register-file read slack (-6.5 ps) fails, so
+`make signoff` fails too. The open items are in signoff/pending. The routed ECO stage is written but has not run. Figures
 come from commit `cbbc038` (the flow as run) and the runs named in the table.
 
 The RTL is frozen at commit `65e5ef2`, and the outline with it: die
