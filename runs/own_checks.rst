@@ -113,6 +113,9 @@ keep-out moved by hand to a 25 x 25 um box in the middle of the core, it
 failed with 5,336 wires inside, as it should. This case is a one-off run and
 is not in the selftest script.
 
+The selftest script ran again on the final database of route_1 at commit
+``2cf10fd`` and detected 12 of 12 cases.
+
 Not exercised by the selftest: the ``outline``, ``utilization``,
 ``keepout_wires`` and ``routing_layers`` items of the floorplan check, and the read slack of the
 register-file report, which already fails on this database and so has no

@@ -292,6 +292,10 @@ eight chains and the four-state check. The register-file report failed its
 read slack, -6.5 ps on the bypass from ``u_mac2/result[24]`` to the store
 data, with the bounding box at 27.2% of the core.
 
+``make selftest-own`` on the final database detected all 12 broken inputs
+(12 min 16 s), so each own check still fails where it should on a routed
+layout.
+
 Not done in this run
 --------------------
 
@@ -301,5 +305,3 @@ Not done in this run
 - ``make signoff`` ran as one command only on the kept build folder, where
   every stage was already up to date. It has not run from a clean checkout,
   which takes about three hours with the capped route.
-- The own-check selftest (``make selftest-own``) has not run on the final
-  database.
