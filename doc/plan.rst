@@ -220,6 +220,18 @@ feeds the SI of a flop on another leaf only where one leaf ends. On the tree
 of run route_1 this cut the steps between leaves from 2,616 to 460, and with
 them the shift paths that need hold buffers.
 
+A chain's first and last flops are registers on port paths in both modes:
+scan_in reaches the first flop's SI and the last flop's QN drives scan_out.
+Signoff holds every register on a port path within 5% of the period (44.45
+ps) of its clock's mean arrival. The restitch therefore runs after the long
+clock nets are split, when the leaves are final, and opens each chain on the
+leaf whose mean arrival is nearest the clock's mean and closes it on the
+next nearest. Leaves that hold a synchroniser stage are not chosen for either
+end. On route_4, whose chains kept their first flop and ended wherever the
+nearest steps led, chain 7 began on mac2's ``high_sum_q[21]`` at 392 ps
+against a mean of 335 ps at SS, the one port register over the limit. The
+run route_5 records the ends that the new order gives.
+
 The tree is budgeted by clock-gate group at SS. Every register behind one
 gate, and the ungated registers as one more group, is a group.
 

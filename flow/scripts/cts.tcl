@@ -64,8 +64,6 @@ foreach port {core_clk fab_clk} {
   [$iterm getNet] setSigType CLOCK
 }
 
-restitch_by_leaf
-
 # long clock wires
 # The tree builder splits a gated clock's sinks coarsely and can leave a
 # long net behind a clock gate. Signoff limits clock-pin slew to 60 ps at
@@ -158,6 +156,10 @@ for {set round 0} {$round < 3} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# The chains are restitched once the leaves are final, so that each
+# chain's ends are chosen on the arrivals that the tree keeps.
+restitch_by_leaf
 
 # SRAM clock drivers, which should be their own gates
 foreach pin [get_pins */u_macro/clk] {
