@@ -117,3 +117,13 @@ corner in ``func``. Each row names its record.
      - 0 router violations (iteration 13), DRC and LVS pass
      - 8,327
      - route_4.rst
+   * - route_5
+     - 95f714c
+     - final layout, GDS, views, whole signoff run: all 28 checks pass; the run failed only on the stale pending row for clocks
+     - +0.008 (signoff)
+     - 0.0
+     - +0.005 (FF, signoff)
+     - 0 (global route)
+     - 0 router violations (iteration 14), DRC and LVS pass
+     - 8,328
+     - route_5.rst
