@@ -210,7 +210,13 @@ which is up to 130 um long because the clock pins are on the south edge. A
 clock net with a pin over the limit is then split at the widest gap between
 its loads, each part behind a BUFx12 at its centre. This mainly serves the
 gated multiply-add clocks, whose flops stand on both sides of the register
-file. The constraints are read again with the tree built, so that port delays
+file, and each SRAM, whose clock pin is more than its ICGx2 gate can drive
+(162 ps of slew at SS). The split runs for up to three rounds. A net whose
+pins lie within 10 um and that one of its own buffers drives or loads is not
+split again, because its slew is set by its pins rather than its wire: in
+route_5 the slews read back after the first round were stale for two SRAM
+nets, and five BUFx12 in series made those SRAMs' clocks 75 ps later than
+the registers' (runs/route_5.rst). The constraints are read again with the tree built, so that port delays
 count from the mean clock arrival, and setup and hold are repaired at the
 slow and fast corners together, in two rounds with legalisation after each.
 

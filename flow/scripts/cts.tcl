@@ -135,6 +135,35 @@ proc split_clock_net {net} {
   }
 }
 
+# A short net that one of these buffers drives or loads is not split
+# again. Its slew is set by its pins, not its wire, so a further buffer only
+# adds a stage. The slews read back after a round can also be stale: after
+# the first round, u_in_bank1/u_gate/u_icg/GCLK read 162.5 ps, its slew from
+# before its split, and the next two rounds put four more BUFx12 in front of
+# each of two SRAMs (runs/route_5.rst).
+set ::short_clock_net 10.0
+
+proc short_split_net {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set split 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[string match *clock_split* [[$iterm getInst] getName]]} {
+      set split 1
+    }
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$split || [llength $xs] == 0} {
+    return 0
+  }
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  return [expr {$span < $::short_clock_net}]
+}
+
 proc split_clock_wires {limit} {
   set nets {}
   foreach item [clock_pin_slews] {
@@ -143,10 +172,16 @@ proc split_clock_wires {limit} {
       lappend nets [$iterm getNet]
     }
   }
+  set count 0
   foreach net $nets {
+    if {[short_split_net $net]} {
+      puts "clock net [$net getName]: not split again, its pins lie within $::short_clock_net um"
+      continue
+    }
     split_clock_net $net
+    incr count
   }
-  return [llength $nets]
+  return $count
 }
 
 estimate_parasitics -placement

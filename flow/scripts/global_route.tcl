@@ -20,7 +20,12 @@ report_corners 5_1_grt_before_repair
 
 # repair with global-route parasitics
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_design -slew_margin 10
+# Slew is repaired to 75% of the limit. With 10%, the extracted slew of
+# fan-out nets came out up to 18% over the global-route estimate: 339 ps
+# against 320 ps on a memory-unit net in the first release run, 321.5 ps
+# after the ECO's swap, and 327 ps on a host-core net in route_6, both
+# failing signoff (runs/release_1_0.rst).
+repair_design -slew_margin 25
 repair_timing -setup -setup_margin 15 -hold -hold_margin $hold_margin -repair_tns 100 -max_utilization 80
 
 # Cells that repair moved or added are legalised, and only their nets are
