@@ -127,3 +127,23 @@ corner in ``func``. Each row names its record.
      - 0 router violations (iteration 14), DRC and LVS pass
      - 8,328
      - route_5.rst
+   * - route_6
+     - 364e5d2 (tree rule only)
+     - final layout, GDS, whole signoff run: 28 passed, electrical failed (slew 327.0 ps against 320 ps on 12 pins)
+     - +0.015 (signoff)
+     - 0.0
+     - +0.009 (FF, signoff)
+     - 0 (global route)
+     - 0 router violations (iteration 13), DRC and LVS pass
+     - 8,296
+     - route_6.rst
+   * - release 1.0, attempt 1
+     - 015be9c
+     - clean checkout, make signoff (1 h 57 min): 28 passed, electrical failed (slew 321.5 ps against 320 ps on 8 pins)
+     - +0.009 (signoff)
+     - 0.0
+     - +0.007 (FF, signoff)
+     - 0 (global route)
+     - 0 router violations (iteration 17), DRC and LVS pass
+     - 8,328
+     - release_1_0.rst
