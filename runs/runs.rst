@@ -147,3 +147,13 @@ corner in ``func``. Each row names its record.
      - 0 router violations (iteration 17), DRC and LVS pass
      - 8,328
      - release_1_0.rst
+   * - route_7
+     - 364e5d2
+     - final layout, GDS, views, whole signoff run: SIGNOFF PASS (29 passed)
+     - +0.035 (signoff)
+     - 0.0
+     - +0.007 (FF, signoff)
+     - 0 (global route)
+     - 0 router violations (iteration 15), DRC and LVS pass
+     - 8,309
+     - route_7.rst
