@@ -157,3 +157,13 @@ corner in ``func``. Each row names its record.
      - 0 router violations (iteration 15), DRC and LVS pass
      - 8,309
      - route_7.rst
+   * - release 1.0, attempt 2
+     - 364e5d2 (record at 1512e9d)
+     - clean checkout, make signoff (1 h 49 min), record, then signoff run --release: SIGNOFF PASS (29 passed)
+     - +0.038 (signoff)
+     - 0.0
+     - +0.008 (FF, signoff)
+     - 0 (global route)
+     - 0 router violations (iteration 12), DRC and LVS pass
+     - 8,309
+     - release_1_0.rst
