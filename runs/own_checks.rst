@@ -151,3 +151,8 @@ The same selftest on the final database of route_4 (``SELFTEST_WORK=
 build/selftest_route4 scripts/own_checks_selftest.sh``, commit ``2199f45``)
 detected 14 of 16 cases, with the same two adjacency cases missed for the
 same reason: mac1 and mac2 already fail their gap on the good database.
+
+On release 1.0's final database (``make selftest-own
+SELFTEST_DB=<the release clone's build>/oilfish_sce/results/6_final.odb``,
+commit ``6d06787``) the selftest again detected 14 of 16 cases and ended in
+FAIL, missing ``mac_far`` and ``mac_split`` for the same reason.

@@ -159,5 +159,12 @@ chains, and the four-state check. ``make signoff`` therefore exits with
 ``signoff: FAIL in signoff run,signoff-own``, the first for the record and
 the second for these items.
 
-Not run for this release: the own-check selftest on its database, and a
-third clean-checkout run with the renewed record in place from the start.
+After the release, ``make selftest-own`` on its final database detected 14
+of 16 cases (runs/own_checks.rst): the two adjacency cases have no passing
+baseline on this layout. Not run for this release: a third clean-checkout
+``make signoff`` with the renewed record in place from the start.
+
+A rehearsal of ``.ci/run`` in a clean clone at commit ``6d06787``, with an
+empty HOME, passed in 1,245 s (20 min 45 s) beside the selftest: ``make
+test`` and ``make ci-flow`` through global placement and ``signoff run
+--early`` (SIGNOFF PARTIAL, 5 passed, as that mode gives).
