@@ -68,9 +68,18 @@ foreach port {core_clk fab_clk} {
 # The tree builder splits a gated clock's sinks coarsely and can leave a
 # long net behind a clock gate. Signoff limits clock-pin slew to 60 ps at
 # the typical corner. A net with a pin over that figure at the slow corner
-# has its loads split in two at the widest gap between them, and each part
-# gets a buffer at its centre, or halfway from the driver for a single
-# load.
+# has its loads split in two at the widest gap between them.
+#
+# Where a tree buffer drives the net, the part farther from it moves to a
+# copy of that buffer, fed from the same net and placed halfway to the
+# part's centre, so that no stage is added. Up to release 1.0 each part
+# got a new buffer in series instead, which put one stage more on that
+# branch than on its neighbours: the split branch of mac2's gated tree came
+# 35 ps after the rest of the group (runs/route_8.rst). Nets that a clock
+# gate or a port buffer drives, and single loads, still get a buffer in
+# series at each part's centre, or halfway from the driver for a single
+# load; that serves each SRAM, whose clock pin is more than its ICGx2 gate
+# can drive, and the wire from each clock port to its root.
 proc pin_of {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -113,6 +122,34 @@ proc split_clock_net {net} {
     }
   }
 
+  set master [expr {$driver ne "" ? [[[$driver getInst] getMaster] getName] : ""}]
+  if {[llength $groups] == 2 && [string match BUF* $master] &&
+      ![string match *port_buffer* [[$driver getInst] getName]]} {
+    set far ""
+    set far_distance -1.0
+    foreach group $groups {
+      set x1 0.0
+      set y1 0.0
+      foreach load $group {
+        lassign $load iterm x y
+        set x1 [expr {$x1 + $x / double([llength $group])}]
+        set y1 [expr {$y1 + $y / double([llength $group])}]
+      }
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set far [list $group [expr {round(($x0 + $x1) / 2)}] [expr {round(($y0 + $y1) / 2)}]]
+      }
+    }
+    lassign $far group x1 y1
+    clone_clock_buffer [$driver getInst] [lmap load $group {lindex $load 0}] $x1 $y1
+    puts "clock net [$net getName]: [llength $group] of [llength $loads] loads moved to a copy of its driver at [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]"
+    return 1
+  }
+  if {!$::split_in_series} {
+    return 0
+  }
+
   foreach group $groups {
     set x1 0.0
     set y1 0.0
@@ -133,35 +170,30 @@ proc split_clock_net {net} {
     [[lindex $group 0 0] getNet] setSigType CLOCK
     puts "clock net [$net getName]: [llength $group] loads behind a buffer at $location"
   }
+  return 1
 }
 
-# A short net that one of these buffers drives or loads is not split
-# again. Its slew is set by its pins, not its wire, so a further buffer only
-# adds a stage. The slews read back after a round can also be stale: after
-# the first round, u_in_bank1/u_gate/u_icg/GCLK read 162.5 ps, its slew from
-# before its split, and the next two rounds put four more BUFx12 in front of
-# each of two SRAMs (runs/route_5.rst).
-set ::short_clock_net 10.0
-
-proc short_split_net {net} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set split 0
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[string match *clock_split* [[$iterm getInst] getName]]} {
-      set split 1
-    }
-    lassign [$iterm getAvgXY] ok x y
-    lappend xs $x
-    lappend ys $y
+# A copy of a clock buffer, on the same input net, that drives the given
+# loads from a new net
+set ::clock_clones 0
+proc clone_clock_buffer {inst loads x y} {
+  set block [ord::get_db_block]
+  while {[$block findInst clock_clone$::clock_clones] ne "NULL" ||
+         [$block findNet clock_clone_net$::clock_clones] ne "NULL"} {
+    incr ::clock_clones
   }
-  if {!$split || [llength $xs] == 0} {
-    return 0
+  set name clock_clone$::clock_clones
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  set net [odb::dbNet_create $block clock_clone_net$::clock_clones]
+  $net setSigType CLOCK
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  [$clone findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
   }
-  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-  return [expr {$span < $::short_clock_net}]
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
 }
 
 proc split_clock_wires {limit} {
@@ -174,23 +206,78 @@ proc split_clock_wires {limit} {
   }
   set count 0
   foreach net $nets {
-    if {[short_split_net $net]} {
-      puts "clock net [$net getName]: not split again, its pins lie within $::short_clock_net um"
-      continue
-    }
-    split_clock_net $net
-    incr count
+    incr count [split_clock_net $net]
   }
   return $count
 }
 
+# The clocks are propagated through the built tree for the split. Read
+# back in the same session, the slews after a split stay on some nets those
+# from before it, even with the delays invalidated: on the database of
+# release 1.0's placement, mac2's split net still read 75.0 ps at its 14
+# leaf buffers, as before the split, where a new session on the same layout
+# read 49.1 ps (runs/route_8.rst). Up to release 1.0 the split ran three
+# rounds on such reads, and each round put one more BUFx12 in series ahead
+# of the same loads: three on one branch of mac2's gated tree and on one
+# leaf of the ungated registers, which then came 70 and 50 ps after the
+# rest of their groups, and five ahead of two SRAMs in route_5. Buffers in
+# series are therefore added in the first round only. Later rounds only
+# move loads to copies of their driver, which adds no stage where a read is
+# stale. Global route reads the slews again in a session of its own.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 for {set round 0} {$round < 3} {incr round} {
-  if {[split_clock_wires 60.0] == 0} {
+  set ::split_in_series [expr {$round == 0}]
+  set count [split_clock_wires 60.0]
+  puts "clock nets split in round [expr {$round + 1}]: $count"
+  global_connect
+  estimate_parasitics -placement
+  if {$count == 0} {
     break
   }
-  estimate_parasitics -placement
 }
+
+# registers on tree nets
+# The tree builder hangs a lone register on a net of the tree's upper
+# levels now and then, one stage short of its group's leaves. After the
+# split above, mac2's digits_low_sum[14] and the ungated hb_wdata[218]
+# came 50 to 60 ps before the rest of their groups (runs/route_8.rst). Each
+# such register gets a leaf buffer of its own beside it.
+proc tree_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]] &&
+                [regexp {^(clkbuf_|clock_clone|clock_split|delaybuf_)} [$inst getName]]}]
+}
+set lone {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set tree 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[tree_buffer $inst]} {
+      incr tree
+    } elseif {[[$inst getMaster] findMTerm SI] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {$tree > 0} {
+    lappend lone {*}$registers
+  }
+}
+foreach iterm $lone {
+  lassign [[$iterm getInst] getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  insert_buffer -load_pins [pin_of $iterm] -buffer_cell [lindex $clock_buffers 0] \
+    -location $location -buffer_name clock_leaf -net_name clock_leaf_net
+  [$iterm getNet] setSigType CLOCK
+  puts "register [[$iterm getInst] getName] on a tree net: a leaf buffer of its own at $location"
+}
+estimate_parasitics -placement
 
 # The chains are restitched once the leaves are final, so that each
 # chain's ends are chosen on the arrivals that the tree keeps.
