@@ -204,19 +204,39 @@ to the placer, the gates sat beside their enable logic, up to 110 um from
 their SRAMs, and the SRAM clocks came 60 to 80 ps after the registers'.
 
 Signoff allows 60 ps of slew at every clock pin at the typical corner, and
-the tree is built to that figure at the slow corner. Two steps follow the
-tree builder. A BUFx16f beside each clock port drives the wire to the root,
-which is up to 130 um long because the clock pins are on the south edge. A
-clock net with a pin over the limit is then split at the widest gap between
-its loads, each part behind a BUFx12 at its centre. This mainly serves the
-gated multiply-add clocks, whose flops stand on both sides of the register
-file, and each SRAM, whose clock pin is more than its ICGx2 gate can drive
-(162 ps of slew at SS). The split runs for up to three rounds. A net whose
-pins lie within 10 um and that one of its own buffers drives or loads is not
-split again, because its slew is set by its pins rather than its wire: in
-route_5 the slews read back after the first round were stale for two SRAM
-nets, and five BUFx12 in series made those SRAMs' clocks 75 ps later than
-the registers' (runs/route_5.rst). The constraints are read again with the tree built, so that port delays
+the tree is built to that figure at the slow corner. Three steps follow the
+tree builder.
+
+1. A BUFx16f beside each clock port drives the wire to the root, which is up
+   to 130 um long because the clock pins are on the south edge.
+2. A clock net with a pin over the limit is split at the widest gap between
+   its loads, with the clocks propagated through the built tree. Where one
+   of the tree's buffers drives the net, the part farther from it moves to
+   a copy of that buffer on the same input net, placed halfway to the
+   part's centre, so that the branch keeps its number of stages. Where a
+   clock gate or a port buffer drives it, or it has a single load, each part
+   gets a BUFx12 in series at its centre. The second kind serves each SRAM,
+   whose clock pin is more than its ICGx2 gate can drive (162 ps of slew at
+   SS), and the port wire; the first serves the tree's own long nets, such
+   as the branch of mac2's gated tree that reaches from the register file's
+   east edge to the die's south-east corner.
+3. A register that the tree builder hung on a net of the tree's upper
+   levels gets a leaf buffer of its own, so that it is not a stage ahead of
+   its group.
+
+Buffers in series are added in the first round of the split only. Read back
+in the tree stage's own session after a split, the slews stayed on some
+nets those from before it, even with the delays invalidated and the clocks
+propagated (75.0 ps on the 14 leaf buffers of mac2's split branch, where a
+new session on the same layout read 49.1 ps). Up to release 1.0 the split
+ran three rounds in series on such reads: five BUFx12 ahead of two SRAMs in
+route_5, and three on one branch of mac2's tree and on one leaf of the
+ungated registers in release 1.0, which made those 70 and 50 ps later than
+the rest of their groups (runs/route_8.rst). Later rounds now only move
+loads to copies of their driver, which adds no stage where a read is stale,
+and global route reads the slews again in a session of its own.
+
+The constraints are read again with the tree built, so that port delays
 count from the mean clock arrival, and setup and hold are repaired at the
 slow and fast corners together, in two rounds with legalisation after each.
 
@@ -262,7 +282,11 @@ gate, and the ungated registers as one more group, is a group.
        groups sees more than 120 ps, which the read budget of the register
        file (737 ps for the trees and wires) can carry
 
-The own report (``check_targets``) gives these figures for every group.
+The own report (``check_targets``) gives these figures for every group. On
+release 1.1's layout every group meets them: the ungated registers spread
+over 30.8 ps and mac2's group over 41.1 ps, the widest two, and no group's
+mean lies more than 40 ps from the ungated group's (runs/release_1_1.rst).
+In release 1.0 those two groups spread over 74.7 and 83.2 ps.
 
 Test
 ----

@@ -156,3 +156,12 @@ On release 1.0's final database (``make selftest-own
 SELFTEST_DB=<the release clone's build>/oilfish_sce/results/6_final.odb``,
 commit ``6d06787``) the selftest again detected 14 of 16 cases and ended in
 FAIL, missing ``mac_far`` and ``mac_split`` for the same reason.
+
+On release 1.1's final database (``make selftest-own SELFTEST_DB=<the
+release clone's build>/oilfish_sce/results/6_final.odb``, with the scripts
+of commit ``bfa294d``, 987 s) the selftest detected 14 of 16 cases and
+ended in FAIL, missing ``mac_far`` and ``mac_split`` for the same reason as
+before: the adjacency items already fail on the good database. The clock
+targets now pass on the good database as a whole (release 1.0's failed on
+two groups), so ``clock_gate_load`` broke a fully passing baseline, and was
+detected.

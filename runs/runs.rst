@@ -167,3 +167,23 @@ corner in ``func``. Each row names its record.
      - 0 router violations (iteration 12), DRC and LVS pass
      - 8,309
      - release_1_0.rst
+   * - route_8
+     - bfa294d
+     - from route_7's placement: tree, global and detailed route, GDS, views, whole signoff run: SIGNOFF PASS (29 passed); own clock groups pass
+     - +0.032 (signoff)
+     - 0.0
+     - +0.008 (FF, signoff)
+     - 0 (global route)
+     - 0 router violations (iteration 22), DRC and LVS pass
+     - 8,301
+     - route_8.rst
+   * - release 1.1
+     - bfa294d
+     - clean checkout, make signoff (1 h 47 min), then signoff run --release: SIGNOFF PASS (29 passed)
+     - +0.034 (signoff)
+     - 0.0
+     - +0.008 (FF, signoff)
+     - 0 (global route)
+     - 0 router violations (iteration 15), DRC and LVS pass
+     - 8,301
+     - release_1_1.rst

@@ -8,7 +8,7 @@ tiles streamed in on AXI4-Stream into folded tiles streamed out, with AHB-Lite
 for control. It is hardened flat on ASAP7 at a 1.125 GHz core clock with nine
 SRAM macros.
 
-![Routed layout](runs/release_1_0.png)
+![Routed layout](runs/release_1_1.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with its
 floorplan, clocking and budgets is [doc/plan.rst](doc/plan.rst), and the design
@@ -17,66 +17,72 @@ review is [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Status
 
-Release 1.0 is made from commit `364e5d2` (runs/release_1_0.rst). One
+Release 1.1 is made from commit `bfa294d` (runs/release_1_1.rst). One
 `make signoff` in a fresh clone with an empty build folder ran the flow from
-the RTL to the filled layout, GDS and views, in 1 h 49 min (6,511 s). The
-whole signoff run on that layout passed every check but one. That check, `record`, compares
-the run's figures with runs/signoff.csv, which still held route_4's figures.
-Setup at SS had moved 18.0 ps, against a tolerance of 17.8 ps. A run with
-`--record` on the same layout wrote the figures into runs/signoff.csv, which
-commit `1512e9d` holds; it changes no input of the flow.
-`signoff run signoff/oilfish_sce.toml --release` then passed: SIGNOFF PASS, 29 checks passed and 5 not applicable (frozen,
-antenna, rebuilt, levels, faults). Release 1.0 is signed off.
+the RTL to the filled layout, GDS and views, in 1 h 47 min (6,446 s).
+Signoff's whole run on that layout passed every check, its record of
+figures among them, and `signoff run signoff/oilfish_sce.toml --release`
+then passed: SIGNOFF PASS, 29 checks passed and 5 not applicable (frozen,
+antenna, rebuilt, levels, faults). Release 1.1 is signed off. The commits after
+`bfa294d` change only documents and run records, no input of the flow.
 
-The project's own checks (`make signoff-own`) still fail on two items, so
+Release 1.1 differs from release 1.0 (commit `364e5d2`, record at
+`1512e9d`, runs/release_1_0.rst) only in the clock tree's split of long
+clock nets (doc/plan.rst, Clock trees; runs/route_8.rst). In release 1.0 the
+split stacked up to three buffers in series on one branch of mac2's gated
+tree and on one leaf of the ungated registers. Those groups spread over 83.2
+and 74.7 ps, and port skew passed by 1.0 ps. In release 1.1 every
+clock-gate group is within the plan's targets, and port skew passes by
+19.6 ps.
+
+The project's own checks (`make signoff-own`) still fail on one item, so
 `make signoff` itself ends in FAIL:
 - **Register-file adjacency.** mac1 is 25.8 um and mac2 41.9 um from the
   register file. mac0's box overlaps it by 37.4%, with 2 operand flops across
   it. Fences that would place mac1 and mac2 beside it made global placement
   diverge in three tries (runs/place_4.rst).
-- **Clock-group targets from the plan.** The ungated registers spread over
-  74.7 ps and mac2's group over 83.2 ps, against 60 ps.
 
-Both are listed in signoff/pending. Signoff itself has no open item.
+It is listed in signoff/pending. Signoff itself has no open item.
 
 Since the first full pass (route_1) the register-file fence was sized from
 its own cells, the placer's repair buffers no longer line its edge, the SRAM
 clock gates stand beside their SRAMs and each SRAM clock is split once, the
 scan chains are restitched by clock leaf with their ends at the mean clock
-arrival, and slew is repaired to 75% of its limit at global route
-(runs/place_4.rst, runs/route_2.rst to runs/route_7.rst).
+arrival, slew is repaired to 75% of its limit at global route, and long
+clock-tree nets are split without adding a stage to one branch
+(runs/place_4.rst, runs/route_2.rst to runs/route_8.rst).
 
 The RTL is frozen at commit `65e5ef2`, and the outline with it: die
 187.92 x 125.28 um (23,543 um2), core 185.76 x 123.12 um (doc/plan.rst,
 Freeze).
 
-Figures are from the release run at commit `364e5d2`: signoff's whole run
+Figures are from release 1.1 at commit `bfa294d`: signoff's whole run
 and `make signoff-own` on the clean checkout's layout, unless the run column
 says otherwise.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, setup WNS >= 0 | +38.5 ps at SS, +130.2 ps at TT, +176.3 ps at FF | signoff |
-| Hold | WNS >= 0 at every corner | +21.0 ps SS, +12.1 ps TT, +7.6 ps FF | signoff |
-| Scan shift at 100 MHz | setup and hold met | setup +546.5 ps at SS, hold +7.6 ps at FF; the scan enable is not timed to the 92 fab_clk scan flops | signoff |
+| Core clock at SS, 0.63 V, 100 C | 889 ps, setup WNS >= 0 | +33.6 ps at SS, +131.3 ps at TT, +180.5 ps at FF | signoff |
+| Hold | WNS >= 0 at every corner | +33.2 ps SS, +20.6 ps TT, +8.4 ps FF | signoff |
+| Scan shift at 100 MHz | setup and hold met | setup +550.9 ps at SS, hold +8.4 ps at FF; the scan enable is not timed to the 92 fab_clk scan flops | signoff |
 | Fold of 4,096 extension entries | at most 13,000 cycles | 11,810 cycles | signoff bench |
 | Result latencies | MAC 8, add/sub 4, LOAD and GATHER 5 | exact, checked at the latency and one cycle before | bench `test=collide` |
-| Cells | about 50,000 | 54,776 placed (8,309 um2), 56,939 after synthesis | signoff |
+| Cells | about 50,000 | 54,709 placed (8,301 um2), 56,939 after synthesis | signoff |
 | Register-file entries | 20 to 32 | 20 | synth_1 |
-| Register-file region | at most 30% of the core, adjacent to the multiply-add units | 18.5% of the core; mac0 against it, mac1 25.8 um and mac2 41.9 um away; read slack +84.8 ps at SS, +435.6 ps at FF | `make signoff-own` (runs/regfile_release_1_0.txt) |
+| Register-file region | at most 30% of the core, adjacent to the multiply-add units | 18.5% of the core; mac0 against it, mac1 25.8 um and mac2 41.9 um away; read slack +75.5 ps at SS, +428.4 ps at FF | `make signoff-own` (runs/regfile_release_1_1.txt) |
 | SLVT share | at most 35% of cells | 16.5% | `make signoff-own` |
 | Outline | 1.5:1, 48% starting utilization | die 187.92 x 125.28 um, core 185.76 x 123.12 um, 48.0% at the floorplan | `make signoff-own` |
 | Keep-out | 25 x 25 um north-east, all layers | empty of cells and wires, blocked on M1 to M9 | `make signoff-own` |
 | Scan | full scan, core and fab never in one chain | 8 chains (92, 833, 830, 831, 830, 831, 831, 827 flops), shift simulation passes on all | `make signoff-own` |
-| Clock-pin slew | 60 ps at TT | 46.6 ps | signoff |
-| Port-register skew | signoff's limit (44.45 ps) | 43.4 ps at SS, on the ungated stream-out register `m_axis_tdata[10]`; every chain's first and last flop within 1.5 ps of the mean at the tree stage | signoff |
-| Clock-gate groups | the plan's targets | every SRAM and unit group within target except the ungated registers (74.7 ps of skew) and mac2 (83.2 ps), against 60 ps | `make signoff-own` |
-| Power | none given | 44.5 mW over the fold workload at TT, 24.1 mW of it in the SRAMs | signoff |
-| Static IR drop | 3% per rail | 1.38% (9.64 mV) on VDD, 1.05% on VSS, at the worst bump alignment | signoff |
-| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; worst slew 300.7 ps at SS against 320 ps | signoff |
-| Routing, DRC, LVS | clean | pass (router: 0 violations after 12 iterations, 506 mm) | signoff |
+| Clock-pin slew | 60 ps at TT | 49.3 ps | signoff |
+| Port-register skew | signoff's limit (44.45 ps) | 24.8 ps at SS, on the ungated stream-out register `m_axis_tdata[28]`; every chain's first and last flop within 4.1 ps of the mean at the tree stage | signoff |
+| Clock-gate groups | the plan's targets | every group within target: the ungated registers 30.8 ps and mac2 41.1 ps of skew, the other groups less, against 60 ps; core_clk skew 72.0 ps | `make signoff-own` |
+| Power | none given | 44.4 mW over the fold workload at TT, 24.1 mW of it in the SRAMs | signoff |
+| Static IR drop | 3% per rail | 1.38% (9.64 mV) on VDD, 1.04% on VSS, at the worst bump alignment | signoff |
+| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; worst slew 300.1 ps at SS against 320 ps | signoff |
+| Routing, DRC, LVS | clean | pass (router: 0 violations after 15 iterations, 506 mm) | signoff |
 | Views | models within 8 ps of flat timing | 48 of 48 figures | `make views` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (29 passed); `make signoff` ends in FAIL on the record, since renewed, and on the own checks above | signoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (29 passed); `make signoff` ends in FAIL on the own checks' register-file adjacency above | signoff |
 
 ## Tools
 
@@ -120,19 +126,19 @@ changes, through sha256 stamps under `build/`.
 - mac1 and mac2 are placed 26 and 42 um east of the register file. Fences
   that put them beside it made global placement diverge in three tries
   (runs/place_4.rst).
-- The ungated registers spread over 75 ps and mac2's clock group over 83 ps.
-  Port skew of core_clk passes with 1.0 ps to spare (43.4 ps against
-  44.45 ps, on the ungated stream-out register `m_axis_tdata[10]`); in
-  route_4 to route_7 it lay between 41.7 and 57.0 ps, so it moves with the
-  tree.
-- The thinnest signoff margins of the release are port skew (1.0 ps), hold
-  at FF (+7.6 ps) and slew at SS (19.3 ps under 320 ps). Before global
-  route repair went to 75% of the slew limit, two runs failed slew by 1.5
-  and 7.0 ps on fan-out nets that the ECO could not fix in place.
-- After each round of the tree stage's clock-net split, slews read back
-  through `clock_pin_slews` were stale on two SRAM nets (162.5 ps, where a
-  direct read in another session gave 13.6 ps). A rule keeps short nets beside the split buffers from being
-  split again; the stale read itself is not explained (runs/route_5.rst).
+- The thinnest signoff margins of release 1.1 are hold at FF (+8.4 ps) and
+  slew at SS (19.9 ps under 320 ps). Before global route repair went to 75%
+  of the slew limit, two runs failed slew by 1.5 and 7.0 ps on fan-out nets
+  that the ECO could not fix in place.
+- In the tree stage's own session, the slews read back after a clock-net
+  split stay on some nets those from before it, even with the delays
+  invalidated (75.0 ps on mac2's split branch, where a new session read
+  49.1 ps). The cause was not found. The split therefore adds buffers in
+  series only in its first round, and later rounds only copy a driver,
+  which adds no stage (runs/route_8.rst).
+- mac2's `digits_low_sum[14]` flop, which the tree builder hung on an upper
+  tree net, is the earliest core_clk register (287.6 ps at SS against a mean
+  of 328.5 ps) even with its own leaf buffer.
 - The routed ECO fixes only in place, by SLVT twins of the same footprint.
   Buffers added on the routed layout stopped the router twice
   (runs/route_3.rst).
