@@ -142,9 +142,14 @@ Hold at FF is again the thinnest margin of the release (+8.4 ps).
 
 After the release, ``make selftest-own`` on its final database detected 14
 of 16 cases (runs/own_checks.rst): the two adjacency cases have no passing
-baseline on this layout. Not run for this release: a check of the new
-clone's build against the kept build beyond the stage figures above, and
-the CI rehearsal, which is recorded in the runs table's notes once made. The
+baseline on this layout. The new clone's build was
+compared with route_8's kept build only by the stage figures above; the
+databases themselves were not compared.
+
+A rehearsal of ``.ci/run`` in a clean clone at commit ``2beac1d``, with an
+empty HOME, passed in 1,037 s (17 min 17 s): ``make test`` and ``make
+ci-flow`` through global placement and ``signoff run --early`` (SIGNOFF
+PARTIAL, 5 passed, as that mode gives). The
 layout picture is runs/release_1_1.png.
 
 Its notes say what signoff left out or estimated, as for release 1.0: the
