@@ -57,8 +57,15 @@ buffers and 16.7 ps at the ungated leaf. In the tree stage's own session the
 same split, with the clocks propagated and then ``sta::delays_invalid``,
 still read 75.0 ps on mac2's net (the ungated net read 16.7 ps there).
 Propagating the clocks before the split alone changed nothing: the
-stage then gave the same tree and 933 hold buffers as release 1.0. Why the
-session keeps the old slews on some nets was not found.
+stage then gave the same tree and 933 hold buffers as release 1.0.
+
+The parasitics are not what is stale. After the same split, ``report_net``
+gave the same figures in the tree stage's session and in a new one (mac2's
+split net: 21.49 fF of wire, 8.65 to 11.53 fF of pins), and setting the
+clock wire's RC again and estimating once more left the 75.0 ps read as it
+was. The stale figure therefore lies in the slews that the session's timing
+graph keeps for those pins after the tree builder has run. Why it keeps
+them was not found.
 
 The change
 ----------

@@ -133,7 +133,8 @@ changes, through sha256 stamps under `build/`.
 - In the tree stage's own session, the slews read back after a clock-net
   split stay on some nets those from before it, even with the delays
   invalidated (75.0 ps on mac2's split branch, where a new session read
-  49.1 ps). The cause was not found. The split therefore adds buffers in
+  49.1 ps). The nets' parasitics were the same in both sessions, so the
+  stale figure is in the session's timing graph; why was not found. The split therefore adds buffers in
   series only in its first round, and later rounds only copy a driver,
   which adds no stage (runs/route_8.rst).
 - mac2's `digits_low_sum[14]` flop, which the tree builder hung on an upper
