@@ -112,8 +112,8 @@ The read cannot take a second cycle, so its budget is one period:
 A 37-term AND-OR is two levels of AO22 and four levels of OR or NAND-NOR, about
 150 ps at SS in LVT. The rest of the budget goes to wires: every entry bit
 fans out to 15 trees and every result bit to 15 trees and the 20 entries. This
-is why the register file is one fenced region with the multiply-adds on its
-east side.
+is why the register file is one fenced region with the multiply-adds in
+fences against its west and east sides.
 
 Fold throughput
 ---------------
@@ -376,11 +376,11 @@ Floorplan
 
    north +--------------------------------------------------+---------+
          |      [sub0|sub1]   [cnt0|cnt1]   [bundle]        | keep-out|
-         |[in0]   memory unit     decode / sequencer         | 25 x 25 |
-   west  |[in1]                register file  mac0  mac1     +---------+
-   s_axis|        addsub0/1                  mac2   store  [out0]     east
-         |                                                  [out1]   m_axis
-         |            host interface and crossings                    |
+         |[in0] memory unit        decode / sequencer         | 25 x 25 |
+   west  |[in1] addsub0/1  register  host interface           +---------+
+   s_axis|                 file     [mac1]           store  [out0]     east
+         |      [mac2]              [mac0]           stream [out1]   m_axis
+         |                                            out              |
    south +------------------------------------------------------------+
                   ahb_*, clocks, resets, test
 
@@ -408,30 +408,50 @@ fence much emptier than the rest pushes the other units into what is left
 and leaves them too dense to route, which is what happened in the first
 full pass (fence at about 38%, the rest at 75 to 93%).
 
-The fence is therefore sized from the register file's own cells. Its 14,624
-cells (after the placer removes the synthesis buffers) take 2,488 um2 with
-their scan twins, and at 60% they need 4,146 um2. The fence spans the band's
-full height, 77.0 um, so it is 53.9 um wide, and it starts 12 um east of the
-west in-banks, which leaves a column for the stream-in, memory unit and
-add/subtract logic. Its bounding box is then 18.1% of the core, against the
-requirement's ceiling of 30%. What is left outside the fence is 8,190 um2 of
-rows for 5,172 um2 of cells, or 63%.
+The fence is therefore sized from the register file's own cells. Its
+18,587 cells from synthesis take 2,488 um2 with their scan twins, and at 60%
+they need 4,146 um2. The fence spans the band's full height, 77.0 um, so it
+is 53.9 um wide. Once placement has removed the synthesis buffers, its
+14,624 cells take 2,176 um2, or 52% of the fence. Its bounding box is 18.1%
+of the core, against the requirement's ceiling of 30%.
 
-The global placer works to a target density of 0.65, just above both
+The register file is adjacent to the three multiply-add units, whose only
+data are its read and write ports. Each unit has a fence of its own, sized
+from its cells without synthesis buffers (6,061 cells, 881 um2 with scan) at
+the same 60%, so 1,468 um2:
+
+- mac2 stands west of the register file, in a column 32 um wide that starts
+  at the in-banks' channel. Its fence is 46.2 um tall from the south edge.
+  Above it, the column and the pocket between the in-banks hold the
+  stream-in, memory-unit, add/subtract and tile logic. 32 um is the width at
+  which that room (about 1,400 um2 of rows for about 840 um2 of cells) stays
+  near 60%.
+- mac0 and mac1 stand stacked on the register file's east side from the
+  south edge, each 54.4 x 27.0 um. An 8 um column along the out-banks is
+  left for stream-out and the store unit, and the room above the two
+  fences takes decode, the sequencer and the host interface.
+
+The register file's fence therefore starts 32 um east of the in-banks'
+channel. What is left outside the four fences is 3,774 um2 of rows for
+2,308 um2 of cells, or 61%, as counted at the floorplan with the synthesis
+buffers.
+
+The global placer works to a target density of 0.65, just above these
 figures, so that it spreads the cells rather than packing them into part of
-the room. Two details keep its own accounting right. The channels in front
-of SRAM pins are kept free as fixed cells on their rows during global
+the room. It places each fence as a problem of its own beside the rest, and
+three of its settings follow from that (runs/place_5.rst): its timing-driven
+repair stays virtual, since buffers that it keeps join no fence; it makes no
+routability-driven passes, whose returns to an earlier snapshot left the
+cells outside the fences spread apart; and the density penalty grows by at
+most 3% an iteration instead of 5%, as the placer's divergence message
+advises. Two more details keep its own accounting right. The channels in
+front of SRAM pins are kept free as fixed cells on their rows during global
 placement instead of as placement blockages, because the placer counts
-every blockage against the fence's room as well (GPL-0301) and would raise
-its target density to match. And once the first legalisation has put the
-register file's cells inside the fence, the fence becomes a group without a
-region, so that later repair and tree buffers are legalised where they are
-needed rather than pushed out of the fence.
-
-The multiply-add units are left to the placer. It puts mac0 against the
-fence's east side and mac1 and mac2 further east, 26 and 42 um away.
-Fencing the three units beside the register file, alone or together with it
-in one fence, made global placement diverge each time (runs/place_4.rst).
+every blockage against each fence's room as well (GPL-0301) and would raise
+its target density to match. And once the first legalisation has put each
+unit's cells inside its fence, the fences become groups without a region,
+so that later repair and tree buffers are legalised where they are needed
+rather than pushed out of the fences.
 
 Placement is judged on wire estimates 1.2 times the platform's resistance
 and capacitance per um. At that scale the median slack of the 400 worst

@@ -289,21 +289,52 @@ proc snap {value pitch} {
 }
 
 # The register file spans the band between the south edge and the north
-# SRAMs, a column's width east of the in-bank. Its size follows from its
-# own cells at the density at which it is planned to route.
+# SRAMs. Its size follows from its own cells at the density at which it is
+# planned to route. The three multiply-add units, whose only data are the
+# register file's read and write ports, get fences of their own against it
+# at the same density: one west of it and two stacked on its east side,
+# from the south edge. The west column holds that unit's fence and, above
+# it, the stream-in, memory-unit, add/subtract and tile logic; 32 um is
+# the width at which that room, with the pocket between the in-banks,
+# stays near 60% (doc/plan.rst). East of the units' fences an 8 um column
+# is left along the out-banks for stream-out and the store unit.
 set fence_density 0.60
+set west_width 32.0
+set east_column 8.0
 set regfile_cells [unit_cells u_compute/u_regfile/]
 set regfile_area [scan_area $regfile_cells]
 set band_bottom [expr {$core_y + 6 * $row_height}]
 set band_top [expr {$core_y + $north_bottom - 2.0 - 2 * $row_height}]
-set fence_x [expr {$core_x + [snap [expr {$sram_width + 2.0 + 12.0}] $site_width]}]
+set west_x [expr {$core_x + $sram_width + 2.0}]
+set fence_x [expr {$core_x + [snap [expr {$sram_width + 2.0 + $west_width}] $site_width]}]
 set fence_y [expr {$core_y + [snap [expr {$band_bottom - $core_y}] $row_height]}]
 set fence_height [expr {floor(($band_top - $fence_y) / $row_height) * $row_height}]
 set fence_width [snap [expr {$regfile_area / $fence_density / $fence_height}] $site_width]
 if {$fence_width * $fence_height > 0.30 * $core_area} {
   error "the register-file fence exceeds 30% of the core"
 }
-fence regfile [list $fence_x $fence_y [expr {$fence_x + $fence_width}] [expr {$fence_y + $fence_height}]] $regfile_cells
+set fence_east [expr {$fence_x + $fence_width}]
+fence regfile [list $fence_x $fence_y $fence_east [expr {$fence_y + $fence_height}]] $regfile_cells
+
+# A unit's fence is as wide as its room and as tall as its cells need,
+# counted without the synthesis buffers, which global placement removes
+# before it starts.
+proc unit_fence {unit x1 y1 x2} {
+  set cells [unit_cells u_compute/$unit/]
+  set kept {}
+  foreach inst $cells {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      lappend kept $inst
+    }
+  }
+  set height [expr {ceil([scan_area $kept] / $::fence_density / ($x2 - $x1) / $::row_height) * $::row_height}]
+  fence $unit [list $x1 $y1 $x2 [expr {$y1 + $height}]] $cells
+  return [expr {$y1 + $height}]
+}
+set east_end [expr {$core_x + $east_x - 2.0 - $east_column}]
+unit_fence u_mac2 $west_x $fence_y $fence_x
+set y [unit_fence u_mac0 $fence_east $fence_y $east_end]
+unit_fence u_mac1 $fence_east $y $east_end
 
 # room left for the cells outside the fences, in rows and outside the
 # channels

@@ -48,7 +48,20 @@ foreach blockage [$block getBlockages] {
 }
 puts "channel keepers: [llength $keepers]"
 
-global_placement -timing_driven -routability_driven -density $place_density
+# The register file and the three multiply-add units are fenced, and the
+# placer runs one Nesterov problem a fence besides the rest. Three settings
+# follow from how that went (runs/place_5.rst):
+# - The placer's timing-driven repair stays virtual. Buffers that it keeps
+#   join no fence, so those on the fenced units' nets were pushed out of
+#   the fences while their loads stayed inside.
+# - No routability-driven passes. Each pass returns to a snapshot taken
+#   when the fences stood at different overflows, and after the last
+#   return the cells outside the fences spread apart (overflow 0.8).
+# - The density penalty grows by at most 3% an iteration, as the placer's
+#   own divergence message (GPL-0307) advises. At the stock 5% the fenced
+#   units reached their overflow first and the rest then diverged.
+global_placement -timing_driven -density $place_density \
+  -keep_resize_below_overflow 0 -max_phi_coef 1.03
 
 foreach keeper $keepers {
   odb::dbInst_destroy $keeper
