@@ -427,12 +427,15 @@ the same 60%, so 1,468 um2:
   which that room (about 1,400 um2 of rows for about 840 um2 of cells) stays
   near 60%.
 - mac0 and mac1 stand stacked on the register file's east side from the
-  south edge, each 54.4 x 27.0 um. An 8 um column along the out-banks is
+  south edge, each 50.4 x 29.2 um. A 12 um column along the out-banks is
   left for stream-out and the store unit, and the room above the two
-  fences takes decode, the sequencer and the host interface.
+  fences takes decode, the sequencer and the host interface. With an 8 um
+  column the stream-out data registers went under the south out-bank, 90
+  um from ``m_axis_tready``, whose enable then reached them through 20
+  buffers in series and missed the placement's setup target by 60 ps.
 
 The register file's fence therefore starts 32 um east of the in-banks'
-channel. What is left outside the four fences is 3,774 um2 of rows for
+channel. What is left outside the four fences is 3,772 um2 of rows for
 2,308 um2 of cells, or 61%, as counted at the floorplan with the synthesis
 buffers.
 

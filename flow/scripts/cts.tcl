@@ -164,7 +164,8 @@ proc split_clock_net {net} {
       set x1 [expr {($x0 + $x1) / 2}]
       set y1 [expr {($y0 + $y1) / 2}]
     }
-    set location [list [ord::dbu_to_microns [expr {round($x1)}]] [ord::dbu_to_microns [expr {round($y1)}]]]
+    lassign [inside_core $x1 $y1] x1 y1
+    set location [list [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
     insert_buffer -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L \
       -location $location -buffer_name clock_split -net_name clock_split_net
     [[lindex $group 0 0] getNet] setSigType CLOCK
@@ -192,8 +193,19 @@ proc clone_clock_buffer {inst loads x y} {
     $iterm disconnect
     $iterm connect $net
   }
+  lassign [inside_core $x $y] x y
   $clone setLocation $x $y
   $clone setPlacementStatus PLACED
+}
+
+# A point moved into the core area. The tree builder can put a buffer near
+# a port on the die's edge outside the core, and a copy placed halfway from
+# it then lay outside the die (EST-0104 in the next parasitics estimate).
+proc inside_core {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - 1000, round($x)))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 1000, round($y)))}]
+  return [list $x $y]
 }
 
 proc split_clock_wires {limit} {

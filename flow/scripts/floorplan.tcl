@@ -296,11 +296,13 @@ proc snap {value pitch} {
 # from the south edge. The west column holds that unit's fence and, above
 # it, the stream-in, memory-unit, add/subtract and tile logic; 32 um is
 # the width at which that room, with the pocket between the in-banks,
-# stays near 60% (doc/plan.rst). East of the units' fences an 8 um column
-# is left along the out-banks for stream-out and the store unit.
+# stays near 60% (doc/plan.rst). East of the units' fences a 12 um column
+# is left along the out-banks for stream-out and the store unit. With 8 um
+# the stream-out data registers were pushed under the south out-bank, and
+# m_axis_tready reached them through 20 buffers in series (runs/place_5.rst).
 set fence_density 0.60
 set west_width 32.0
-set east_column 8.0
+set east_column 12.0
 set regfile_cells [unit_cells u_compute/u_regfile/]
 set regfile_area [scan_area $regfile_cells]
 set band_bottom [expr {$core_y + 6 * $row_height}]
