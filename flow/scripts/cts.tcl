@@ -196,11 +196,14 @@ proc clone_clock_buffer {inst loads x y} {
   lassign [inside_core $x $y] x y
   $clone setLocation $x $y
   $clone setPlacementStatus PLACED
+  # The copy is made in the database, which leaves the parasitics of its
+  # nets invalid. The next insert_buffer of the same round stopped on that
+  # (EST-0104), so they are estimated again here.
+  estimate_parasitics -placement
 }
 
-# A point moved into the core area. The tree builder can put a buffer near
-# a port on the die's edge outside the core, and a copy placed halfway from
-# it then lay outside the die (EST-0104 in the next parasitics estimate).
+# A point moved into the core area, so that a copy or a split buffer placed
+# halfway from a tree buffer beside a port stays on the rows.
 proc inside_core {x y} {
   set core [[ord::get_db_block] getCoreArea]
   set x [expr {max([$core xMin], min([$core xMax] - 1000, round($x)))}]

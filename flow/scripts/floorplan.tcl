@@ -385,9 +385,18 @@ proc track_grid {layer} {
 
 set pin_length 0.4
 
-proc spread_pins {pattern side layer first last} {
+proc spread_pins {pattern side layer first last {middle ""}} {
   global pin_length
   set names [lsort -dictionary [lmap term [get_ports $pattern] {get_full_name $term}]]
+  # a pin that enables the whole group goes to its middle
+  if {$middle ne ""} {
+    set at [lsearch -exact $names $middle]
+    if {$at < 0} {
+      error "no port $middle in $pattern"
+    }
+    set names [lreplace $names $at $at]
+    set names [linsert $names [expr {[llength $names] / 2}] $middle]
+  }
   set tracks [lindex [track_grid $layer] 0]
   set count [llength $names]
   set step [expr {$count > 1 ? ($last - $first) / ($count - 1) : 0}]
@@ -419,7 +428,10 @@ spread_pins s_axis_* west M4 [expr {$inbank1_top + 3.0}] [expr {$inbank0_bottom 
 
 set outbank1_bottom [expr {double([[[find_sram u_out_bank1] getBBox] yMin]) / $dbu}]
 set outbank0_top [expr {double([[[find_sram u_out_bank0] getBBox] yMax]) / $dbu}]
-spread_pins m_axis_* east M6 [expr {$outbank1_bottom + 2.0}] [expr {$outbank0_top - 2.0}]
+# m_axis_tready enables all 128 stream-out data registers, which follow
+# their pins along the edge, so it stands in the middle of the group, where
+# its enable reaches both ends in half the distance (runs/place_5.rst).
+spread_pins m_axis_* east M6 [expr {$outbank1_bottom + 2.0}] [expr {$outbank0_top - 2.0}] m_axis_tready
 
 # south edge, west to east: scan inputs and test controls, the core clock and
 # reset, AHB-Lite, the fabric clock and reset, scan outputs
