@@ -33,6 +33,28 @@ foreach pin [get_pins */u_macro/clk] {
 }
 detailed_placement -max_displacement {2000 400}
 
+# clock nets
+# Every net of the clock network is marked as a clock net: the clock ports'
+# nets, and the input and output of every clock gate, the SRAMs' among
+# them. The split of long clock wires below reads only nets so marked. Up
+# to release 1.1 the placer's own repair, kept in the database, had marked
+# them; with that repair virtual they stayed signal nets, the split passed
+# over the nine SRAM clocks, and each ICGx2 drove its SRAM's clock pin
+# alone at 122 ps of slew at SS (runs/place_5.rst).
+foreach port {core_clk fab_clk} {
+  [[[ord::get_db_block] findBTerm $port] getNet] setSigType CLOCK
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach pin {CLK GCLK} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        $net setSigType CLOCK
+      }
+    }
+  }
+}
+
 # clock trees
 # Every SRAM clock comes from its wrapper's clock gate, which is a sink of
 # the register tree, so the SRAMs need no tree of their own. Leaf clusters
