@@ -210,7 +210,10 @@ tree builder.
 1. A BUFx16f beside each clock port drives the wire to the root, which is up
    to 130 um long because the clock pins are on the south edge.
 2. A clock net with a pin over the limit is split at the widest gap between
-   its loads, with the clocks propagated through the built tree. Where one
+   its loads, with the clocks propagated through the built tree. The split
+   reads the nets marked as clock nets, and the stage marks the clock
+   ports' nets and every clock gate's input and output net so before the
+   tree is built, since placement no longer does. Where one
    of the tree's buffers drives the net, the part farther from it moves to
    a copy of that buffer on the same input net, placed halfway to the
    part's centre, so that the branch keeps its number of stages. Where a
@@ -219,7 +222,9 @@ tree builder.
    whose clock pin is more than its ICGx2 gate can drive (162 ps of slew at
    SS), and the port wire; the first serves the tree's own long nets, such
    as the branch of mac2's gated tree that reaches from the register file's
-   east edge to the die's south-east corner.
+   east edge to the die's south-east corner. A copy or a split buffer
+   stands inside the core, and parasitics are estimated again after each
+   copy, which the database edit leaves invalid.
 3. A register that the tree builder hung on a net of the tree's upper
    levels gets a leaf buffer of its own, so that it is not a stage ahead of
    its group.

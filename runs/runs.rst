@@ -187,3 +187,53 @@ corner in ``func``. Each row names its record.
      - 0 router violations (iteration 15), DRC and LVS pass
      - 8,301
      - release_1_1.rst
+   * - place_5, trials t1 to t9
+     - bfa294d with trial scripts (not committed)
+     - global placement and legalisation
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - place_5.rst
+   * - place_5, first flow run
+     - a966f39
+     - tree stage (stopped, EST-0104)
+     - -0.015 (placement)
+     - -0.219 (placement)
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - place_5.rst
+   * - place_5, second flow run
+     - 33ffa1b
+     - tree stage (stopped, EST-0104)
+     - +0.025 (placement)
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - place_5.rst
+   * - place_5, third flow run
+     - c3215b8
+     - detailed route (stopped: no buffer ahead of the SRAM clocks)
+     - +0.018 (global route)
+     - 0.0
+     - +0.011 (FF, global route)
+     - 0 (global route)
+     - not finished
+     - not read
+     - place_5.rst
+   * - route_9
+     - 22ee4e9 (placement from the clean run of c3215b8)
+     - detailed route (stopped after iteration 5)
+     - +0.018 (global route)
+     - 0.0
+     - +0.011 (FF, global route)
+     - 0 (global route)
+     - 11,096 router violations (iteration 5)
+     - not read
+     - place_5.rst

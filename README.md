@@ -24,7 +24,8 @@ Signoff's whole run on that layout passed every check, its record of
 figures among them, and `signoff run signoff/oilfish_sce.toml --release`
 then passed: SIGNOFF PASS, 29 checks passed and 5 not applicable (frozen,
 antenna, rebuilt, levels, faults). Release 1.1 is signed off. The commits after
-`bfa294d` change only documents and run records, no input of the flow.
+`bfa294d` up to `ec59936` change only documents and run records; from
+`a966f39` on, main's flow changes placement (see After release 1.1).
 
 Release 1.1 differs from release 1.0 (commit `364e5d2`, record at
 `1512e9d`, runs/release_1_0.rst) only in the clock tree's split of long
@@ -35,14 +36,39 @@ and 74.7 ps, and port skew passed by 1.0 ps. In release 1.1 every
 clock-gate group is within the plan's targets, and port skew passes by
 19.6 ps.
 
-The project's own checks (`make signoff-own`) still fail on one item, so
-`make signoff` itself ends in FAIL:
+The project's own checks (`make signoff-own`) fail on release 1.1's layout
+on one item, so `make signoff` at `bfa294d` ends in FAIL:
 - **Register-file adjacency.** mac1 is 25.8 um and mac2 41.9 um from the
   register file. mac0's box overlaps it by 37.4%, with 2 operand flops across
-  it. Fences that would place mac1 and mac2 beside it made global placement
-  diverge in three tries (runs/place_4.rst).
+  it.
 
 It is listed in signoff/pending. Signoff itself has no open item.
+
+## After release 1.1
+
+The flow on main (commit `22ee4e9`) places the three multiply-add units in
+fences against the register file: mac2 west of it, mac0 and mac1 stacked on
+its east side (doc/plan.rst, Register-file region and densities;
+runs/place_5.rst). The placer diverged with such fences in release 1.1's
+settings. It converges since its timing-driven repair is virtual, it makes
+no routability-driven passes, and its density penalty grows by at most 3% an
+iteration. `m_axis_tready` moved to the middle of the stream-out pins, and
+the tree stage marks the clock network's nets and places its copies inside
+the core.
+
+In a clean clone at `c3215b8`, whose placement inputs equal `22ee4e9`'s,
+every stage up to global routing ran: placement +11.7 ps at SS, the tree
++30.0 ps at SS and +15.0 ps hold at FF (with `22ee4e9`'s tree stage),
+global route +18.2 ps and +10.9 ps, and the register-file report on the tree
+stage's database of `c3215b8` passed every item (gaps 0.5, 0.4 and 0.0 um,
+mac2's box overlapping the register file's by 9.1% against 10%). None of
+this is signed off. Detailed routing of that layout (route_9, from the tree
+stage at `22ee4e9` in the same clone) converged far more slowly than
+release 1.1's: 11,096 violations after 6 iterations of 11 minutes each,
+against 221 in release 1.1, and it was stopped there. Making that layout
+route is the next work.
+Release 1.1 stays the release, and its figures below stay those of
+`bfa294d`.
 
 Since the first full pass (route_1) the register-file fence was sized from
 its own cells, the placer's repair buffers no longer line its edge, the SRAM
@@ -123,9 +149,20 @@ changes, through sha256 stamps under `build/`.
   program that leaves a wait for its tables at a cycle that the bench picks.
 - `s_axis_tready` and `m_axis_tvalid` are their flops ANDed with the
   synchronised core reset, so each leaves a gate rather than a flop.
-- mac1 and mac2 are placed 26 and 42 um east of the register file. Fences
-  that put them beside it made global placement diverge in three tries
-  (runs/place_4.rst).
+- In release 1.1 mac1 and mac2 are placed 26 and 42 um east of the
+  register file. The flow on main fences them beside it, but has not yet
+  been through sign-off (above).
+- The flow on main's global placement runs without routability-driven
+  passes, and its two virtual timing-driven repairs make it take about
+  25 minutes on 8 threads, so the CI flow is longer than in release 1.1.
+  Its layout has 8% more wire at global route than release 1.1's, more of it
+  on M5 to M7, and detailed routing did not converge within this session
+  (runs/place_5.rst).
+- mac2's box overlaps the register file's by 9.1% on the flow on main's tree
+  stage, against a limit of 10%, because repair buffers under the register
+  file's name stand up to 4 um west of its fence.
+- The position that the tree stage prints for a copy of a tree buffer is
+  the one before the copy is moved into the core.
 - The thinnest signoff margins of release 1.1 are hold at FF (+8.4 ps) and
   slew at SS (19.9 ps under 320 ps). Before global route repair went to 75%
   of the slew limit, two runs failed slew by 1.5 and 7.0 ps on fan-out nets
