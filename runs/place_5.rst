@@ -234,7 +234,25 @@ clean checkout.
 
 The run was stopped after iteration 5, at 11,096 violations, since at
 about 11 minutes an iteration it could not reach sign-off in this session.
-The layout routes with far more effort than release 1.1's; the causes are
-not yet read out (the extra wire on M5 to M7 and the placer's dropped
-routability passes are the first candidates). Release 1.1 stays the
+
+The router's report of iteration 5 puts every one of the 11,096 violations
+inside the register file's fence (x 51.8 to 105.7 um), and most of them in
+its middle, counted here in 10 um bins:
+
+.. code-block:: text
+
+   y \ x    60    70    80    90   100
+     70     0    31   491    28     0
+     60    26   349   618   188     0
+     50   195   848 3507   487    46
+     40     8   603 1482   299     0
+     30    50   113 1001   365    12
+     20     0   113   217    13     0
+
+With units on both sides, the register file's read ports now leave it west
+(mac2) as well as east (mac0 and mac1), and the nets of the first shorts
+also include ``bram_rdata``, the bundle SRAM's read data on its way to
+decode, crossing the fence. Routing demand in the fence's middle is the
+cause to work on next; its density, what crosses it, and the placer's
+dropped routability passes are the candidates. Release 1.1 stays the
 release.

@@ -65,8 +65,10 @@ mac2's box overlapping the register file's by 9.1% against 10%). None of
 this is signed off. Detailed routing of that layout (route_9, from the tree
 stage at `22ee4e9` in the same clone) converged far more slowly than
 release 1.1's: 11,096 violations after 6 iterations of 11 minutes each,
-against 221 in release 1.1, and it was stopped there. Making that layout
-route is the next work.
+against 221 in release 1.1, and it was stopped there. Every remaining
+violation stood inside the register file's fence, most in its middle, which
+the read ports now leave towards both sides. Making that layout route is
+the next work.
 Release 1.1 stays the release, and its figures below stay those of
 `bfa294d`.
 
