@@ -256,3 +256,13 @@ decode, crossing the fence. Routing demand in the fence's middle is the
 cause to work on next; its density, what crosses it, and the placer's
 dropped routability passes are the candidates. Release 1.1 stays the
 release.
+
+CI rehearsal
+------------
+
+``.ci/run`` on a fresh clone at ``81c844c`` (the flow of ``22ee4e9``) with an
+empty HOME passed in 35 min 12 s (release 1.1's rehearsal: 17 min 17 s).
+Global placement, with its two virtual timing-driven repairs, took most of
+the difference. Its result equalled the clean run's (same unit boxes and
+the same -3,246.9 ps before repair), the floorplan and scan check passed,
+and ``signoff run --early`` gave 5 passed.

@@ -156,7 +156,8 @@ changes, through sha256 stamps under `build/`.
   been through sign-off (above).
 - The flow on main's global placement runs without routability-driven
   passes, and its two virtual timing-driven repairs make it take about
-  25 minutes on 8 threads, so the CI flow is longer than in release 1.1.
+  25 minutes on 8 threads. CI (`.ci/run`) took 35 min 12 s in a rehearsal
+  on a fresh clone at `81c844c` (runs/place_5.rst), over its 20 minute aim.
   Its layout has 8% more wire at global route than release 1.1's, more of it
   on M5 to M7, and detailed routing did not converge within this session
   (runs/place_5.rst).
