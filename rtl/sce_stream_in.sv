@@ -2,7 +2,8 @@
 // tdest. Beats on tdest 0 fill an in-bank tile as two 64-bit writes, low word
 // first. Subtable and read-count beats are written one a cycle while no
 // program runs, and tdest 3 is dropped. After a core reset alone, or on a
-// flush, we discard an open packet through its tlast beat.
+// flush, we discard the packet open at the pins through its tlast beat, and
+// drop the in-bank beats held in the buffer.
 module sce_stream_in (
   input  logic         clk,
   input  logic         rst,
@@ -82,13 +83,15 @@ module sce_stream_in (
   logic [1:0]   skid_dest;
   logic         head_free;
   logic         skid_valid_next;
+  logic         head_old;
+  logic         skid_old;
 
   logic         pin_open_q;
-  logic         taken_open_q;
-  logic         taken_open_next;
+  logic         pin_open_next;
   logic         discard_q;
   logic         discard_keep;
 
+  logic         head_stale;
   logic         head_drop;
   logic         head_fill;
   logic         head_table;
@@ -161,6 +164,28 @@ module sce_stream_in (
     end
   end
 
+  // beats taken before a stop
+  // On a flush we mark the held beats, and one taken in that cycle, as old.
+  // Old in-bank beats are dropped, since the banks they were bound for have
+  // just been emptied. Old table beats are written as usual, and none of
+  // the old beats takes part in the discard that follows.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_old <= 1'b0;
+      skid_old <= 1'b0;
+    end else if (flush) begin
+      head_old <= 1'b1;
+      skid_old <= 1'b1;
+    end else begin
+      if (head_free) begin
+        head_old <= skid_valid & skid_old;
+      end
+      if (~skid_valid) begin
+        skid_old <= 1'b0;
+      end
+    end
+  end
+
   // open packet at the pins
   // Only a reset of both domains clears it, so that a core reset alone can
   // still discard the rest of a packet that the streamer keeps sending.
@@ -172,8 +197,11 @@ module sce_stream_in (
     end
   end
 
+  assign pin_open_next = take ? ~s_axis_tlast : pin_open_q;
+
   // routing
-  assign head_drop   = discard_q | (head_dest == 2'd3);
+  assign head_stale  = head_old & (head_dest == 2'd0);
+  assign head_drop   = head_stale | (discard_q & ~head_old) | (head_dest == 2'd3);
   assign head_fill   = ~head_drop & (head_dest == 2'd0);
   assign head_table  = ~head_drop & ((head_dest == 2'd1) | (head_dest == 2'd2));
   assign fill_write  = head_valid & head_fill & fill_ready;
@@ -185,25 +213,15 @@ module sce_stream_in (
   assign pop_last    = pop & head_last;
 
   // discard
-  assign taken_open_next = pop ? ~head_last : taken_open_q;
-  assign discard_keep    = discard_q & ~pop_last;
+  // Both a core reset and a flush start it from the pins' open state, which
+  // counts a beat taken in the flush cycle.
+  assign discard_keep = discard_q & ~(pop_last & ~head_old);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      taken_open_q <= 1'b0;
-    end else begin
-      taken_open_q <= taken_open_next;
-    end
-  end
-
-  // A core reset empties the buffer, so the discard after it follows the
-  // pins. A flush keeps the buffer, so the discard follows the beats taken
-  // from it.
   always_ff @(posedge clk) begin
     if (rst) begin
       discard_q <= pin_open_q;
     end else if (flush) begin
-      discard_q <= discard_keep | taken_open_next;
+      discard_q <= discard_keep | pin_open_next;
     end else begin
       discard_q <= discard_keep;
     end
