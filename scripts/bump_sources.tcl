@@ -6,7 +6,6 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set core [$block getCoreArea]
 set die_w [expr {double([$die dx]) / $dbu}]
 set die_h [expr {double([$die dy]) / $dbu}]
 
@@ -18,10 +17,10 @@ set half [expr {$pitch / 2}]
 set pad 16.0
 set step 0.5
 
-# keep-out corner of the core, where no bump may feed the block
+# keep-out corner of the die, where no bump may feed the block
 set keepout_size 25.0
-set keepout_x [expr {double([$core xMax]) / $dbu - $keepout_size}]
-set keepout_y [expr {double([$core yMax]) / $dbu - $keepout_size}]
+set keepout_x [expr {$die_w - $keepout_size}]
+set keepout_y [expr {$die_h - $keepout_size}]
 
 proc bumps_at {x0 y0} {
   set found {}

@@ -56,9 +56,11 @@ proc wire_in_keepout {wire keepout} {
   return 0
 }
 
+# the monitor's square in the die's north-east corner
 set keepout_size 25.0
-set keepout [list [expr {[$core xMax] - round($keepout_size * $dbu)}] [expr {[$core yMax] - round($keepout_size * $dbu)}] \
-  [$core xMax] [$core yMax]]
+set keepout [list [expr {[$die xMax] - round($keepout_size * $dbu)}] [expr {[$die yMax] - round($keepout_size * $dbu)}] \
+  [$die xMax] [$die yMax]]
+set keepout_in_core [expr {double([$core xMax] - [lindex $keepout 0]) * ([$core yMax] - [lindex $keepout 1])}]
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -71,7 +73,7 @@ set die_ratio [expr {double([$die dx]) / [$die dy]}]
 verdict outline [expr {abs($die_ratio - 1.5) < 0.001}] \
   [format "die %.3f x %.3f um (%.3f:1), core %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $die_ratio [um [$core dx]] [um [$core dy]]]
 
-# utilization on the plan's basis: standard cells over the core less SRAMs and keep-out
+# utilization on the plan's basis: standard cells over the core less SRAMs and the keep-out's part
 proc cell_area {block} {
   set area 0.0
   foreach inst [$block getInsts] {
@@ -86,7 +88,7 @@ set macro_area 0.0
 dict for {name inst} $srams {
   set macro_area [expr {$macro_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
 }
-set free_area [expr {double([$core dx]) * [$core dy] - $macro_area - pow($keepout_size * $dbu, 2)}]
+set free_area [expr {double([$core dx]) * [$core dy] - $macro_area - $keepout_in_core}]
 set placed_utilization [expr {100 * [cell_area $block] / $free_area}]
 set property [odb::dbDoubleProperty_find $block start_utilization]
 if {$property eq "NULL"} {

@@ -16,7 +16,8 @@ proc um {value} {
 
 # outline
 # Utilization counts standard cells over the core less the SRAMs and the
-# keep-out. The die is a 1.5:1 rectangle. The core starts four rows in from
+# keep-out's part of it. The outline is sized with the whole keep-out
+# reserved. The die is a 1.5:1 rectangle. The core starts four rows in from
 # the die's lower-left corner, which is on both the site and the M1 track
 # grid, and keeps at least that margin on the other sides.
 set utilization 0.48
@@ -70,8 +71,14 @@ initialize_floorplan \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
+# keep-out
+# The monitor's square is the die's north-east corner, so it covers the
+# core's corner and the margin beside it.
+set keepout [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] $die_width $die_height]
+set keepout_in_core [expr {($core_x + $core_width - [lindex $keepout 0]) * ($core_y + $core_height - [lindex $keepout 1])}]
+
 set core_area [expr {$core_width * $core_height}]
-set start_utilization [expr {100 * $cell_area / ($core_area - $macro_area - $keepout_size * $keepout_size)}]
+set start_utilization [expr {100 * $cell_area / ($core_area - $macro_area - $keepout_in_core)}]
 odb::dbDoubleProperty_create $block start_utilization $start_utilization
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 puts [format "cells %.1f um2, SRAMs %.1f um2, utilization %.1f%%" $cell_area $macro_area $start_utilization]
@@ -154,8 +161,6 @@ set y [expr {$y - $stack_gap - $sram_height}]
 place_sram u_out_bank1 $east_x $y R0
 
 # SRAM placement checks
-set keepout [list [expr {$core_x + $core_width - $keepout_size}] [expr {$core_y + $core_height - $keepout_size}] \
-  [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 set core_box [$block getCoreArea]
 set srams {}
 foreach inst [$block getInsts] {
