@@ -61,8 +61,9 @@ proc load_corner_stage {name {tree_built 1}} {
 # From the clock tree on, the scan enable keeps only its hold paths. Its
 # buffer tree is built by then, and the chain that repair made for 5,943
 # pins misses the functional period by up to 126 ps, which repair would
-# chase. Sign-off holds the enable constant in both modes, so it times no
-# path from it.
+# chase. No mode has that path at this period: the functional constraints
+# hold scan_en at 0, and the shift constraints time it under its port
+# budget at the 10 ns shift period.
 proc scan_enable_hold_only {} {
   set_false_path -setup -from [get_ports scan_en]
 }

@@ -52,8 +52,9 @@ proc read_views {} {
 # net under case analysis), and hold repair sees the shift paths. Its
 # shift-mode budget leaves 7 ns for the buffer tree, but at the functional
 # period the chain that repair builds missed by 40 ps, so here its late
-# arrival is the mean clock arrival. Sign-off holds it by case analysis in
-# each mode.
+# arrival is the mean clock arrival. Sign-off holds it at 0 in the
+# functional mode. In shift mode it is timed under its port budget, and only
+# the SE pins of the 92 fab_clk flops are held at 1.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports scan_en]
