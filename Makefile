@@ -211,7 +211,7 @@ $(VIEWS)/oilfish_sce.gds: $(RESULTS)/6_final.gds
 	cp $< $@
 
 # timing models against flat timing of the routed block
-VIEW_CHECK_SCRIPTS = scripts/check_views.sh scripts/view_timing.tcl
+VIEW_CHECK_SCRIPTS = scripts/check_views.sh scripts/view_timing.tcl scripts/check_abstract.tcl
 
 $(call stamp,$(VIEW_CHECK_SCRIPTS)): $(STAMPS)/%.sha256: % FORCE
 	+@scripts/stamp.sh $@ $<

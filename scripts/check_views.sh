@@ -1,5 +1,6 @@
 #!/bin/bash
-# Compares the Liberty views at SS and FF with flat timing of the routed block.
+# Compares the Liberty views at SS and FF with flat timing of the routed block,
+# and holds the abstract to the keep-out.
 # Usage: scripts/check_views.sh <views folder> <results folder with 6_final.odb and .spef>
 set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,11 +17,17 @@ results=$(realpath -ms "$2")
 work=$(realpath -ms "${VIEWS_WORK:-build/check_views}")
 
 command -v openroad >/dev/null || fail "openroad not found"
+command -v tclsh >/dev/null || fail "tclsh not found"
 command -v timeout >/dev/null || fail "timeout not found"
 for file in "$views/oilfish_sce.lef" "$views/oilfish_sce_func.sdc" "$views/oilfish_sce_ss.lib" \
     "$views/oilfish_sce_ff.lib" "$results/6_final.odb" "$results/6_final.spef"; do
   [ -f "$file" ] || fail "no $file"
 done
+
+# abstract against the keep-out
+abstract=$(tclsh scripts/check_abstract.tcl "$views/oilfish_sce.lef")
+abstract_status=$?
+[ -n "$abstract" ] || fail "the abstract check printed nothing"
 
 # one session a side and corner
 run_side() {
@@ -56,8 +63,13 @@ printf '%s\n' "${rows[@]}"
 for corner in ss ff; do
   grep -E "^(PASS|FAIL) $corner: " "$work/$corner/model.log"
 done
+echo "$abstract"
+if [ $abstract_status -ne 0 ]; then
+  echo "VIEWS FAIL: the abstract covers the keep-out or does not leave it out of its outline"
+  exit 1
+fi
 if [ $status -ne 0 ]; then
   echo "VIEWS FAIL: a model arc differs from flat timing by more than the tolerance"
   exit 1
 fi
-echo "VIEWS PASS: the models at SS and FF agree with flat timing"
+echo "VIEWS PASS: the models at SS and FF agree with flat timing, and the abstract leaves the keep-out free"

@@ -129,14 +129,23 @@ make_rtl_fault() {
   patch -s -p1 -d "$folder/root" <"$root/tests/own_checks/$1.patch" >"$folder/patch.log" 2>&1
 }
 
-# The views fault is a copy of the views with the clock-to-output arc of
-# m_axis_tvalid in the SS model scaled by 0.9.
+# A views fault is a copy of the views with one change: the clock-to-output
+# arc of m_axis_tvalid in the SS model scaled by 0.9, or an M1 obstruction
+# over the abstract's keep-out.
 make_view_fault() {
   local folder=$work/$1/views
   mkdir -p "$folder"
-  for view in oilfish_sce.lef oilfish_sce_func.sdc oilfish_sce_ss_min.lib oilfish_sce_ff.lib oilfish_sce_ff_min.lib; do
+  for view in oilfish_sce.lef oilfish_sce_func.sdc oilfish_sce_ss.lib oilfish_sce_ss_min.lib oilfish_sce_ff.lib \
+      oilfish_sce_ff_min.lib; do
     cp "$views/$view" "$folder/" || return 1
   done
+  if [ "$1" = abstract_keepout ]; then
+    awk '
+      /^  OBS$/ { print; print "    LAYER M1 ;"; print "     RECT  170 110 175 115 ;"; added++; next }
+      { print }
+      END { exit added == 1 ? 0 : 1 }' "$views/oilfish_sce.lef" >"$folder/oilfish_sce.lef"
+    return
+  fi
   awk -v pin=m_axis_tvalid -v factor=0.9 '
     /^ *pin\("/ { inside = index($0, "pin(\"" pin "\")") > 0; table = 0 }
     inside && /^ *cell_(rise|fall)\(/ { table = 1 }
@@ -221,6 +230,7 @@ run_case scan_trace       scan_shift      scan_open        "chain trace"    '^FA
 run_case scan_enable_low  scan_shift      scan_enable_low  "chain shift"    '^FAIL chain 5: [0-9]+ flops, walking one' '^PASS chain 5: '
 run_case tlast_reset      xcheck          stream_out_tlast_reset m_axis_tlast '^unknown control output' '^XCHECK PASS' 'm_axis_tlast x'
 run_case view_arc         check_views     view_arc_scaled  "ss m_axis_tvalid max" '^FAIL +ss +m_axis_tvalid +max ' '^PASS +ss +m_axis_tvalid +max '
+run_case abstract_keepout check_views     abstract_keepout "abstract keep-out" '^ABSTRACT FAIL: OBS shape on M1 overlaps the keep-out' '^ABSTRACT PASS'
 
 echo
 if [ $broken -ne 0 ]; then

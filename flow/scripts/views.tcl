@@ -48,16 +48,21 @@ proc um {value} {
 }
 
 proc rect {box} {
-  return "RECT  [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] ;"
+  return [rect_at [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc rect_at {x0 y0 x1 y1} {
+  return "RECT  [um $x0] [um $y0] [um $x1] [um $y1] ;"
 }
 
 if {$corner eq "ss"} {
   # abstract
   # The tool's abstract gives the outline and the signal pins as placed. Its
   # supply pins and obstructions are replaced: the supply pins become the
-  # M8 and M9 straps that the bumps feed, M1 to M7 are blocked over the
-  # whole block, and the keep-out on every layer, so that the top leaves the
-  # monitor's corner alone and can reach the straps anywhere else.
+  # M8 and M9 straps that the bumps feed, and M1 to M7 are blocked over the
+  # whole block but the keep-out. The OVERLAP shapes give the outline
+  # without the keep-out, so that the top can place and connect the monitor
+  # there.
   set draft $build/objects/oilfish_sce_abstract.lef
   file mkdir [file dirname $draft]
   write_abstract_lef -bloat_occupied_layers $draft
@@ -77,19 +82,13 @@ if {$corner eq "ss"} {
 
   set signal_top [[$tech findLayer $max_routing_layer] getRoutingLevel]
   set under_block {}
-  set under_keepout {}
   foreach layer [$tech getLayers] {
     set type [$layer getType]
-    if {$type eq "ROUTING"} {
-      lappend under_keepout [$layer getName]
-      if {[$layer getRoutingLevel] <= $signal_top} {
-        lappend under_block [$layer getName]
-      }
-    } elseif {$type eq "CUT" && [$layer getLowerLayer] ne "NULL" && [[$layer getLowerLayer] getType] eq "ROUTING"} {
-      lappend under_keepout [$layer getName]
-      if {[[$layer getLowerLayer] getRoutingLevel] <= $signal_top} {
-        lappend under_block [$layer getName]
-      }
+    if {$type eq "ROUTING" && [$layer getRoutingLevel] <= $signal_top} {
+      lappend under_block [$layer getName]
+    } elseif {$type eq "CUT" && [$layer getLowerLayer] ne "NULL" && [[$layer getLowerLayer] getType] eq "ROUTING" &&
+              [[$layer getLowerLayer] getRoutingLevel] <= $signal_top} {
+      lappend under_block [$layer getName]
     }
   }
 
@@ -116,11 +115,19 @@ if {$corner eq "ss"} {
     lappend supply_lines "    END" "  END $net"
   }
 
+  # the die less the keep-out, as the rectangle south of it and the one west of it
   set die [$block getDieArea]
+  if {[$keepout xMax] != [$die xMax] || [$keepout yMax] != [$die yMax]} {
+    error "the keep-out is not the die's north-east corner"
+  }
+  set outline [list [rect_at [$die xMin] [$die yMin] [$die xMax] [$keepout yMin]] \
+    [rect_at [$die xMin] [$keepout yMin] [$keepout xMin] [$die yMax]]]
   set obstruction_lines [list "  OBS"]
-  foreach layer $under_keepout {
+  foreach layer [list OVERLAP {*}$under_block] {
     lappend obstruction_lines "    LAYER $layer ;"
-    lappend obstruction_lines "     [rect [expr {$layer in $under_block ? $die : $keepout}]]"
+    foreach line $outline {
+      lappend obstruction_lines "     $line"
+    }
   }
   lappend obstruction_lines "  END"
 
