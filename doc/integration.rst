@@ -506,14 +506,17 @@ length. Both clocks must run while either reset is asserted.
      - 32 core_clk cycles and 16 fab_clk cycles, whichever is longer
      - 40 ns
    * - ``fab_rst_n``
-     - fab_clk, and the open-packet bit in core_clk
+     - fab_clk, and with ``core_rst_n`` asserted at the same time the
+       open-packet bit
      - 16 fab_clk cycles and 32 core_clk cycles, whichever is longer
      - 40 ns
 
 The two resets may be asserted and released in any order, and each may be
-applied alone. The AHB master's reset must be released no earlier than
-``fab_rst_n``, because the slave ignores transfers during its reset and the
-two synchroniser cycles after it. After a core reset, software must see
+applied alone. The slave ignores transfers during its reset and the two
+synchroniser cycles after it. The AHB master must start no transfer whose
+address phase is sampled before the third rising edge of fab_clk after
+``fab_rst_n`` rises. Releasing its reset two fab_clk cycles after
+``fab_rst_n`` is enough. After a core reset, software must see
 FAB_STATUS.CORE_READY at 1 before it accesses a core register, since such
 accesses get an ERROR response until then. What each reset clears is in
 the interface specification (Resets). In test mode the synchronisers are

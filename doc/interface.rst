@@ -29,6 +29,9 @@ p' = 15 * 2^27 - 1.
 
 Add and subtract give (a + b) mod p and (a - b) mod p, canonical.
 
+The engine does not reduce what LOADs, GATHERs and CHALLENGE writes bring in,
+so values that the units compute with must be canonical.
+
 Extension elements (challenges, bound-table entries) are in the degree-4
 extension with x^4 = 11. An extension entry is four coefficients e0 to e3,
 each one held value; on the streams it is one 128-bit beat with e_k in bits
@@ -372,6 +375,8 @@ Memory operations
 word goes into the 64-bit lane register. If w0_en is set, word bits [30:0]
 are written to w0_dst; if w1_en is set, bits [62:32] go to w1_dst. w2 and w3
 are not written by a LOAD. LOADs read an in-bank tile in order, word 0 first.
+An in-bank tile that is partly read when a program ends stays current, and
+the next program's LOADs continue it. The lane register has no reset.
 
 **GATHER** looks up one half of an operand. The operand x is lane bits [31:0]
 (lane 0) or [63:32] (lane 1), with chunks c0 = x[7:0], c1 = x[15:8],
@@ -426,7 +431,8 @@ continue it.
 A program that issues no bundle at all (KSTART = 0, KEND = PEND, N = 0 and
 STAGES = 0) runs for exactly 8 core cycles. Cycle 0 is the core cycle in which
 the core sees the START, or, for a program that waits for its tables, the cycle
-in which it first sees SUB_LOADED and CNT_LOADED both set. The core takes a
+in which it first sees SUB_LOADED and CNT_LOADED both set. The first bundle
+of a program issues in cycle 3. The core takes a
 STATUS read in one core cycle and returns every field as it stood in that
 cycle. A read taken in cycles 1 to 8 shows RUNNING set and DONE clear, and a
 read taken in cycle 9 or later shows DONE set and RUNNING clear. A read taken
@@ -441,19 +447,22 @@ Stalls
 The compute side (sequencer, decode, register file, units, memory unit,
 store, and the SRAMs they own) is frozen for whole cycles when
 
-- a LOAD is issued into an in-bank tile that is not yet closed, or
-- a STORE is issued into an out-bank tile that has not yet been drained.
+- a LOAD reaches issue while its in-bank tile is not yet closed, or
+- a STORE reaches issue while its out-bank tile has not yet been drained.
 
-The frozen LOAD or STORE proceeds in the first cycle after its tile becomes
-ready, and the program continues as if no cycle had passed. STATUS.STALLED
-reads 1 while the compute side is frozen, and only then. The streams and the host interface
-are never frozen.
+A frozen bundle has not issued. It issues in the first cycle after its tile
+becomes ready, and an abort drops it. The STORE word of the bundle before it
+is written at the end of that first issued cycle. The program continues as if
+no cycle had passed. A failing LOAD stops the program even when its bundle's
+STORE would freeze it. STATUS.STALLED reads 1 while the compute side is
+frozen, and only then. The streams and the host interface are never frozen.
 
 Stream in
 ---------
 
 Beats are taken when ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
-``s_axis_tready`` is low while the core is in reset.
+``s_axis_tready`` is low while the core is in reset. Every beat of a packet
+has the same tdest.
 
 .. list-table::
    :header-rows: 1
@@ -481,8 +490,11 @@ Beats are taken when ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
 first after reset. A beat is written as two 64-bit words, bits [63:0] first.
 A tile closes when it holds 256 words (128 beats) or when a beat with
 ``s_axis_tlast`` is written, and it keeps its word count. The next beat after
-a close goes to the other bank, once that bank is empty. Tiles are read by
-LOADs in the same order.
+a close goes to the other bank, once that bank is empty. While the bank for
+the next beat is not yet empty, up to two more beats are taken and held in
+order. An abort, an error stop or a core reset drops the tdest 0 beats that
+are held, so that none of them reaches a bank. Tiles are read by LOADs in the
+same order.
 
 When the last word of a closed tile has been loaded and its data captured,
 the bank is emptied and returns to the stream. If that tile was short (fewer
@@ -496,7 +508,10 @@ Its ``s_axis_tlast`` beat sets STATUS.SUB_LOADED (tdest 1) or
 STATUS.CNT_LOADED (tdest 2), and the next packet starts at word 0 again.
 These beats are taken only while no program is running. A beat on tdest 1
 or 2 offered during a run waits, and holds up the stream behind it, until the
-program ends.
+program ends. A program that waits for its tables reads no tile, so the
+tdest 0 input ahead of the subtable and read-count packets that it waits for
+must fit in the in-banks (two tiles, counting those already there). More
+stops the stream until the program is aborted.
 
 **Discard.** Input is discarded (taken and dropped) up to and including the
 next ``s_axis_tlast`` beat when a packet was open at the pins (a beat without
@@ -533,11 +548,13 @@ as AHB-Lite gives it.
 
 Registers from 0x010 up are in the core clock domain. Each access to them
 crosses by a four-phase request and acknowledge with the address and data
-held. At 400 MHz and 1.125 GHz a read has four wait states and a write five,
-and a bundle-window read one or two more. ID and FAB_STATUS have one wait
-state. While the
-core is in reset, or until FAB_STATUS.CORE_READY reads 1, every access to
-them gets an ERROR response.
+held. At 400 MHz and 1.125 GHz a read has four wait states, a bundle-window
+read four or five, and a write five. These figures hold when the crossing is
+idle. An access that directly follows another core-range access has six or
+seven wait states, and a bundle-window read six to eight. ID and FAB_STATUS
+have one wait state. While the core is in reset, or until
+FAB_STATUS.CORE_READY reads 1, every access from 0x010 up, to a register or
+not, gets an ERROR response.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -592,6 +609,7 @@ them gets an ERROR response.
      - see Bundle window
 
 Other addresses read as zero and ignore writes, with an OKAY response.
+Writes to RO registers are ignored with an OKAY response.
 
 **Start.** Writing CONTROL.START while no program is running clears DONE,
 ERROR, ERRCODE and ABORTED and starts the program. If PROGRAM.NEEDS_TABLES is
@@ -600,15 +618,18 @@ both SUB_LOADED and CNT_LOADED are set. If both are already set it starts at
 once without raising WAITING. START during a run or a wait is ignored.
 
 **Abort.** Writing CONTROL.ABORT during a run or a wait stops issue at once
-and cancels every operation in flight, so that none of them writes an entry
-or the out-bank. Both in-banks are emptied, the open out-bank tile (written
-but not closed) is dropped, closed out-bank tiles still drain, and an open
-input packet is discarded through its ``s_axis_tlast``. STATUS.ABORTED is
-set. An error stop does the same with STATUS.ERROR set instead. Afterwards
-the next in-bank tile is filled into in-bank 0 and the next LOAD reads it
-there, and the out-bank tiles keep their order. Exactly, the
-stop is taken at the end of the cycle in which the core sees the abort (or in
-which decode finds the failing LOAD). In the next cycle nothing issues and the
+and cancels every operation in flight, so that none of them writes an entry or
+the out-bank. Both in-banks are emptied, the open out-bank tile (written but
+not closed) is dropped, closed out-bank tiles still drain, and an open input
+packet is discarded through its ``s_axis_tlast``. STATUS.ABORTED is set. An
+error stop does the same with STATUS.ERROR set instead. Afterwards the next
+in-bank tile is filled into in-bank 0 and the next LOAD reads it there, and
+the out-bank tiles keep their order. The next STORE writes word 0 of the bank
+that the dropped tile was in, or of the bank after the last closed tile if
+none was open. ABORT is ignored while no program runs or waits, also when
+written together with START, which then starts the program. Exactly, the stop
+is taken at the end of the cycle in which the core sees the abort (or in which
+decode finds the failing LOAD). In the next cycle nothing issues and the
 results that land in that cycle are still written, and every operation whose
 result or out-bank word would land later is dropped. An abort of a frozen
 program releases the freeze first, so the cycle after the abort is an issued
@@ -622,7 +643,7 @@ it is exact.
 **Bundle window.** Writes to words 0 to 6 of any bundle go to a staging
 register. A write to word 7 of bundle i writes bundle i as the staged words 0
 to 6 and the written word 7. A read of word j of bundle i returns that word
-from the bundle SRAM.
+from the bundle SRAM. The staging register has no reset.
 
 Resets
 ------
@@ -663,7 +684,8 @@ cleared, and the core goes on. A core register access in flight is either
 done once or not at all. After its reset the fab side starts a new request
 only once it sees the acknowledge low. During the reset and its two
 synchroniser cycles, ``ahb_hreadyout`` is high and transfers are ignored with
-an OKAY response, so the integration releases the AHB master's reset no
-earlier than the slave's.
+an OKAY response. The AHB master must start no transfer whose address phase
+is sampled before the third rising edge of fab_clk after ``fab_rst_n`` rises.
+Releasing its reset two fab_clk cycles after ``fab_rst_n`` is enough.
 
 **Both resets.** Everything above, and the open-packet state is cleared.

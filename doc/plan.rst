@@ -300,15 +300,18 @@ Scan is full. Every flop becomes an SDFH scan flop by the flow's own odb
 script, and the chains are stitched by placement. There are eight chains:
 chain 0 holds the fab_clk flops and chains 1 to 7 the core_clk flops, so the
 two clocks never share a chain, and no chain ends on a synchroniser's first
-stage. ``scan_en`` and ``test_mode`` are 0 in ``func`` and 1 in ``shift``,
-where both clocks run at 100 MHz.
+stage. ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift``,
+where both clocks run at 100 MHz, ``test_mode`` is held at 1 and ``scan_en``
+is timed as an input under its port budget. Only the SE pins of the 92
+fab_clk flops are held at 1 there, because the enable is timed against
+core_clk.
 
 The flow leaves ``scan_en`` free, although the functional constraints hold
 it at 0. Repair then buffers its 5,943 pins, which it skips for a net under
 case analysis, and hold repair sees the shift paths. Global placement holds
 it at 0, because the unbuffered net made the placer's timing weights diverge,
-and from the tree on only its hold paths are timed, since sign-off holds it
-constant in both modes.
+and from the tree on only its hold paths are timed, because neither mode
+times its setup at the functional period.
 
 .. list-table:: Scan chains (route_1)
    :header-rows: 1
