@@ -1939,6 +1939,235 @@ module oilfish_sce_tb;
     check_entries(values, "after an error stop");
   endtask
 
+  // Held input at a stop. With both in-banks closed the block takes two more
+  // beats at the pins and holds them ahead of the banks. A stop must drop
+  // the held tdest 0 beats and discard the packet open at the pins, while a
+  // held subtable beat is still written.
+  localparam int HELD_OPEN  = 0;
+  localparam int HELD_WHOLE = 1;
+  localparam int HELD_TABLE = 2;
+
+  function automatic logic [135:0] field_beat(input logic [1:0] dest, input bit last);
+    return {5'b0, last, dest, 1'b0, random_field(), 1'b0, random_field(), 1'b0, random_field(), 1'b0, random_field()};
+  endfunction
+
+  task automatic start_waiting_program();
+    logic [31:0] status;
+
+    ahb_write(TABLES_ADDR, 32'h3);
+    ahb_write(PROGRAM_ADDR, 32'h1000_0000);
+    ahb_write(LOOP_ADDR, 32'h1);
+    ahb_write(CONTROL_ADDR, 32'h1);
+    wait_status_bit(WAITING, 1'b1, 20, status);
+    check_status_fields(32'h40, 32'h3FF, "of a program waiting for its tables");
+  endtask
+
+  // Four LOADs then four STOREs, so the first three bundles alone are the
+  // program that LOADs past a two-word tile.
+  task automatic write_copy_bundles();
+    for (int i = 0; i < 4; i++) begin
+      write_bundle(i, load_slot(6'(2 * i), 6'(2 * i + 1)));
+    end
+    for (int i = 4; i < 8; i++) begin
+      write_bundle(i, '0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      write_bundle(8 + i, store_slot(6'(2 * i), 6'(2 * i + 1), i == 3));
+    end
+  endtask
+
+  task automatic copy_tile(input logic [135:0] tile [2], input logic [31:0] status_expected, input string what);
+    logic [31:0] status;
+
+    ahb_write(PROGRAM_ADDR, 32'h000B_0000);
+    ahb_write(LOOP_ADDR, 32'h1);
+    out_expect.delete();
+    out_expect.push_back({5'b0, 1'b0, 2'd0, tile[0][127:0]});
+    out_expect.push_back({5'b0, 1'b1, 2'd0, tile[1][127:0]});
+    out_received = 0;
+    ahb_write(CONTROL_ADDR, 32'h1);
+    wait_outputs_done(2000, what);
+    wait_program_end(status, 100);
+    if (status[9:0] != status_expected[9:0]) begin
+      fail($sformatf("STATUS %h after %s, %h expected", status[9:0], what, status_expected[9:0]));
+    end
+    ahb_expect(TILES_ADDR, 32'h30, 32'h7F, {"TILES after ", what});
+  endtask
+
+  task automatic held_beats_at_stop(input bit error_stop, input int held);
+    logic [135:0] next_tile [2];
+    logic [31:0]  status;
+    logic [31:0]  status_stopped;
+    string        what;
+    int           taken;
+
+    case (held)
+      HELD_OPEN: what = "two beats of an open packet";
+      HELD_WHOLE: what = "a whole packet and an open one";
+      default: what = "a whole packet and a subtable beat";
+    endcase
+    what = {error_stop ? "error stop with " : "abort with ", what, " held"};
+    status_stopped = error_stop ? 32'h104 : (held == HELD_TABLE) ? 32'h090 : 32'h080;
+
+    // banks empty, fill and LOAD on bank 0
+    start_waiting_program();
+    ahb_write(CONTROL_ADDR, 32'h2);
+    ahb_expect(TILES_ADDR, 32'h0, 32'h7F, {"TILES before the ", what});
+    write_copy_bundles();
+
+    // both in-banks closed, the first one short before an error stop
+    for (int i = 0; i < (error_stop ? 1 : TILE_BEATS); i++) begin
+      in_queue.push_back(field_beat(2'd0, i == (error_stop ? 0 : TILE_BEATS - 1)));
+    end
+    for (int i = 0; i < TILE_BEATS; i++) begin
+      in_queue.push_back(field_beat(2'd0, i == TILE_BEATS - 1));
+    end
+    wait_input_idle(2000, {"tiles before the ", what});
+    ahb_expect(TILES_ADDR, 32'h03, 32'h7F, {"TILES with both in-banks closed, ", what});
+
+    // two beats taken and held, and for an open packet a third one offered
+    taken = in_taken_count[0] + in_taken_count[1];
+    case (held)
+      HELD_OPEN: begin
+        for (int i = 0; i < 3; i++) begin
+          in_queue.push_back(field_beat(2'd0, 1'b0));
+        end
+      end
+      HELD_WHOLE: begin
+        in_queue.push_back(field_beat(2'd0, 1'b1));
+        in_queue.push_back(field_beat(2'd0, 1'b0));
+        in_queue.push_back(field_beat(2'd0, 1'b0));
+      end
+      default: begin
+        in_queue.push_back(field_beat(2'd0, 1'b1));
+        in_queue.push_back(field_beat(2'd1, 1'b1));
+      end
+    endcase
+    repeat (40) @(negedge core_clk);
+    if (in_taken_count[0] + in_taken_count[1] - taken != 2) begin
+      fail($sformatf("%0d beats taken with both in-banks closed, 2 expected (%s)",
+                     in_taken_count[0] + in_taken_count[1] - taken, what));
+    end
+    if (s_axis_tready || in_valid != (held != HELD_TABLE)) begin
+      fail($sformatf("s_axis_tready %b, beat offered %b with two beats held (%s)", s_axis_tready, in_valid, what));
+    end
+    ahb_expect(TILES_ADDR, 32'h03, 32'h7F, {"TILES with two beats held, ", what});
+
+    // the stop
+    if (error_stop) begin
+      ahb_write(PROGRAM_ADDR, 32'h0002_0000);
+      ahb_write(CONTROL_ADDR, 32'h1);
+      wait_program_end(status, 100);
+    end else begin
+      start_waiting_program();
+      ahb_write(CONTROL_ADDR, 32'h2);
+    end
+    check_status_fields(status_stopped, 32'h3FF, {"after the ", what});
+    ahb_expect(TILES_ADDR, (held == HELD_TABLE) ? 32'h0 : 32'h40, 32'h7F, {"TILES right after the ", what});
+
+    // the rest of the open packet is dropped
+    if (held != HELD_TABLE) begin
+      for (int i = 0; i < 5; i++) begin
+        in_queue.push_back(field_beat(2'd0, 1'b0));
+      end
+      wait_input_idle(2000, {"open packet after the ", what});
+      ahb_expect(TILES_ADDR, 32'h40, 32'h7F, {"TILES in the discard after the ", what});
+      for (int i = 0; i < 4; i++) begin
+        in_queue.push_back(field_beat(2'd0, i == 3));
+      end
+      wait_input_idle(2000, {"end of the open packet after the ", what});
+      ahb_expect(TILES_ADDR, 32'h0, 32'h7F, {"TILES after the discard that followed the ", what});
+    end
+
+    // the next packet is the next tile, in bank 0
+    next_tile[0] = field_beat(2'd0, 1'b0);
+    next_tile[1] = field_beat(2'd0, 1'b1);
+    in_queue.push_back(next_tile[0]);
+    in_queue.push_back(next_tile[1]);
+    wait_input_idle(2000, {"packet after the ", what});
+    ahb_expect(TILES_ADDR, 32'h21, 32'h7F, {"TILES with the packet after the ", what});
+    copy_tile(next_tile, (held == HELD_TABLE) ? 32'h018 : 32'h008, {"the first program after the ", what});
+    if (held == HELD_TABLE) begin
+      ahb_write(TABLES_ADDR, 32'h3);
+    end
+    $display("%s: %0d beats taken on tdest 0, %0d on tdest 1", what, in_taken_count[0], in_taken_count[1]);
+  endtask
+
+  // A two-beat packet against an abort, one core cycle later in each pass.
+  // Where its first beat is taken at or before the stop, the packet must be
+  // dropped whole and the next one becomes the tile. Where it comes after
+  // the stop, it is the tile itself. A tile that begins inside the packet,
+  // or a discard of the next packet, is a fault.
+  localparam int STOP_PHASE_PS = 300;
+  localparam int STOP_WRITE_DELAY = 4;
+
+  int stop_offsets = 36;
+
+  task automatic abort_against_packet_sweep();
+    logic [135:0] packet [2];
+    logic [135:0] next_tile [2];
+    logic [31:0]  tiles;
+    string        pattern;
+    bit           error;
+    bit           dropped;
+    bit           became_tile;
+
+    write_copy_bundles();
+    pattern = "";
+    became_tile = 0;
+    for (int offset = 0; offset < stop_offsets; offset++) begin
+      start_waiting_program();
+      packet[0] = field_beat(2'd0, 1'b0);
+      packet[1] = field_beat(2'd0, 1'b1);
+
+      // packet and abort from one clock phase
+      wait_clock_phase(STOP_PHASE_PS);
+      fork
+        begin
+          repeat (offset) @(posedge core_clk);
+          in_queue.push_back(packet[0]);
+          in_queue.push_back(packet[1]);
+        end
+        begin
+          repeat (STOP_WRITE_DELAY) @(negedge fab_clk);
+          ahb_access(1'b1, CONTROL_ADDR, 3'd2, 32'h2, HTRANS_NONSEQ, error, tiles, dropped);
+          if (error || dropped) begin
+            fail("ABORT against a packet got ERROR");
+          end
+        end
+      join
+      wait_input_idle(2000, "packet against an abort");
+      check_status_fields(32'h080, 32'h3FF, "after an abort against a packet");
+      ahb_read(TILES_ADDR, tiles);
+
+      // dropped whole, or the tile
+      if (tiles[6:0] == 7'h00) begin
+        pattern = {pattern, "d"};
+        if (became_tile) begin
+          fail($sformatf("packet offered %0d cycles after the phase was dropped, a later one than a packet kept", offset));
+        end
+        next_tile[0] = field_beat(2'd0, 1'b0);
+        next_tile[1] = field_beat(2'd0, 1'b1);
+        in_queue.push_back(next_tile[0]);
+        in_queue.push_back(next_tile[1]);
+        wait_input_idle(2000, "packet after a dropped one");
+        ahb_expect(TILES_ADDR, 32'h21, 32'h7F, "TILES with the packet after one dropped at an abort");
+        copy_tile(next_tile, 32'h008, "the first program after a packet dropped at an abort");
+      end else if (tiles[6:0] == 7'h21) begin
+        pattern = {pattern, "T"};
+        became_tile = 1;
+        copy_tile(packet, 32'h008, "the first program after a packet that followed an abort");
+      end else begin
+        pattern = {pattern, "?"};
+        fail($sformatf("TILES %h after a packet offered %0d cycles after the phase, 000 or 021 expected", tiles, offset));
+      end
+    end
+    $display("abort against a packet, by offset 0 to %0d: %s", stop_offsets - 1, pattern);
+    if (pattern[0] != "d" || !became_tile) begin
+      fail($sformatf("abort against a packet: the sweep (%s) does not span the stop", pattern));
+    end
+  endtask
+
   task automatic test_errors();
     logic [31:0] status;
     int          span;
@@ -1967,6 +2196,12 @@ module oilfish_sce_tb;
     abort_with_closed_tiles();
     abort_cancels_results();
     error_stop_cancels_results();
+    held_beats_at_stop(1'b0, HELD_OPEN);
+    held_beats_at_stop(1'b1, HELD_OPEN);
+    held_beats_at_stop(1'b0, HELD_WHOLE);
+    held_beats_at_stop(1'b1, HELD_WHOLE);
+    held_beats_at_stop(1'b0, HELD_TABLE);
+    abort_against_packet_sweep();
 
     // a new program on a new packet
     run_case("fold_64", 1, 0, READY_HIGH, 100);
