@@ -3,7 +3,7 @@
 // first. Subtable and read-count beats are written one a cycle while no
 // program runs, and tdest 3 is dropped. After a core reset alone, or on a
 // flush, we discard the packet open at the pins through its tlast beat, and
-// drop the in-bank beats held in the buffer.
+// a flush drops the in-bank beats held in the buffer.
 module sce_stream_in (
   input  logic         clk,
   input  logic         rst,
@@ -83,15 +83,15 @@ module sce_stream_in (
   logic [1:0]   skid_dest;
   logic         head_free;
   logic         skid_valid_next;
-  logic         head_old;
-  logic         skid_old;
+  logic         head_drop_q;
+  logic         skid_drop_q;
+  logic         skid_drop_now;
+  logic         take_drop;
 
   logic         pin_open_q;
   logic         pin_open_next;
   logic         discard_q;
-  logic         discard_keep;
 
-  logic         head_stale;
   logic         head_drop;
   logic         head_fill;
   logic         head_table;
@@ -164,28 +164,6 @@ module sce_stream_in (
     end
   end
 
-  // beats taken before a stop
-  // On a flush we mark the held beats, and one taken in that cycle, as old.
-  // Old in-bank beats are dropped, since the banks they were bound for have
-  // just been emptied. Old table beats are written as usual, and none of
-  // the old beats takes part in the discard that follows.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_old <= 1'b0;
-      skid_old <= 1'b0;
-    end else if (flush) begin
-      head_old <= 1'b1;
-      skid_old <= 1'b1;
-    end else begin
-      if (head_free) begin
-        head_old <= skid_valid & skid_old;
-      end
-      if (~skid_valid) begin
-        skid_old <= 1'b0;
-      end
-    end
-  end
-
   // open packet at the pins
   // Only a reset of both domains clears it, so that a core reset alone can
   // still discard the rest of a packet that the streamer keeps sending.
@@ -199,9 +177,46 @@ module sce_stream_in (
 
   assign pin_open_next = take ? ~s_axis_tlast : pin_open_q;
 
+  // discard
+  // We decide it at the pins: every beat taken while it runs is marked to be
+  // dropped, up to and including a tlast beat. A core reset or a flush
+  // starts it from the pins' open state, which counts a beat taken in the
+  // flush cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      discard_q <= pin_open_q;
+    end else if (flush) begin
+      discard_q <= pin_open_next;
+    end else if (take & s_axis_tlast) begin
+      discard_q <= 1'b0;
+    end
+  end
+
+  // drop marks
+  // A flush also marks the tdest 0 beats held in the buffer, and one taken
+  // in that cycle, since the banks they were bound for have just been
+  // emptied. Held table beats keep their mark and are written as usual.
+  assign take_drop     = discard_q | (flush & (s_axis_tdest == 2'd0));
+  assign skid_drop_now = skid_drop_q | (flush & (skid_dest == 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_drop_q <= 1'b0;
+      skid_drop_q <= 1'b0;
+    end else begin
+      if (head_free) begin
+        head_drop_q <= skid_valid ? skid_drop_now : take_drop;
+      end else begin
+        head_drop_q <= head_drop_q | (flush & (head_dest == 2'd0));
+      end
+      skid_drop_q <= skid_valid ? skid_drop_now : take_drop;
+    end
+  end
+
+  assign discard = discard_q | (head_valid & head_drop_q) | (skid_valid & skid_drop_q);
+
   // routing
-  assign head_stale  = head_old & (head_dest == 2'd0);
-  assign head_drop   = head_stale | (discard_q & ~head_old) | (head_dest == 2'd3);
+  assign head_drop   = head_drop_q | (head_dest == 2'd3);
   assign head_fill   = ~head_drop & (head_dest == 2'd0);
   assign head_table  = ~head_drop & ((head_dest == 2'd1) | (head_dest == 2'd2));
   assign fill_write  = head_valid & head_fill & fill_ready;
@@ -211,23 +226,6 @@ module sce_stream_in (
   assign cnt_write   = table_write & head_dest[1];
   assign pop         = (head_valid & head_drop) | (fill_write & fill_addr[0]) | table_write;
   assign pop_last    = pop & head_last;
-
-  // discard
-  // Both a core reset and a flush start it from the pins' open state, which
-  // counts a beat taken in the flush cycle.
-  assign discard_keep = discard_q & ~(pop_last & ~head_old);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      discard_q <= pin_open_q;
-    end else if (flush) begin
-      discard_q <= discard_keep | pin_open_next;
-    end else begin
-      discard_q <= discard_keep;
-    end
-  end
-
-  assign discard = discard_q;
 
   // table word counters
   always_ff @(posedge clk) begin
