@@ -171,8 +171,11 @@ specification and the reference model.
      - After an abort, the next program consumed the old program's data.
      - serious
      - Abort and error stop cancel operations in flight, empty the in-banks
-       and the open out tile, and discard the rest of an open input packet.
-     - ``test=errors`` (abort, then a new program).
+       and the open out tile, drop the tdest 0 beats held ahead of the
+       in-banks, and discard the rest of a packet open at the pins.
+     - ``test=errors`` (abort, then a new program; an abort and an error
+       stop with beats of an open packet, or a whole packet, held ahead of
+       the banks; a stop swept against a packet's beats).
    * - S5
      - The LOAD after a short tile's last word had two conflicting outcomes.
      - minor

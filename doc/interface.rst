@@ -492,9 +492,9 @@ A tile closes when it holds 256 words (128 beats) or when a beat with
 ``s_axis_tlast`` is written, and it keeps its word count. The next beat after
 a close goes to the other bank, once that bank is empty. While the bank for
 the next beat is not yet empty, up to two more beats are taken and held in
-order. An abort, an error stop or a core reset drops the tdest 0 beats that
-are held, so that none of them reaches a bank. Tiles are read by LOADs in the
-same order.
+order. A core reset drops every held beat, and an abort or an error stop
+the held tdest 0 beats, complete packets among them, so that none of them
+reaches a bank. Tiles are read by LOADs in the same order.
 
 When the last word of a closed tile has been loaded and its data captured,
 the bank is emptied and returns to the stream. If that tile was short (fewer
