@@ -688,6 +688,7 @@ module oilfish_sce_tb;
   int           in_taken_count [4] = '{0, 0, 0, 0};
   bit           in_first_seen = 0;
   longint       in_first_cycle = 0;
+  longint       in_tlast_cycle = 0;
 
   always @(negedge core_clk) begin
     core_cycle++;
@@ -719,6 +720,9 @@ module oilfish_sce_tb;
       in_taken = 1'b1;
       in_packet_open = !in_beat[130];
       in_taken_count[in_beat[129:128]]++;
+      if (in_beat[130]) begin
+        in_tlast_cycle = core_cycle;
+      end
       if (in_beat[129:128] == 2'd0) begin
         if (!in_first_seen) begin
           in_first_seen = 1'b1;
@@ -2103,11 +2107,16 @@ module oilfish_sce_tb;
 
   int stop_offsets = 36;
 
+  // where the stop fell, for the sweep that follows
+  int     stop_offset = -1;
+  longint stop_from_phase = -1;
+
   task automatic abort_against_packet_sweep();
     logic [135:0] packet [2];
     logic [135:0] next_tile [2];
     logic [31:0]  tiles;
     string        pattern;
+    longint       phase_cycle;
     bit           error;
     bit           dropped;
     bit           became_tile;
@@ -2122,6 +2131,8 @@ module oilfish_sce_tb;
 
       // packet and abort from one clock phase
       wait_clock_phase(STOP_PHASE_PS);
+      phase_cycle = core_cycle;
+      in_first_seen = 0;
       fork
         begin
           repeat (offset) @(posedge core_clk);
@@ -2146,6 +2157,12 @@ module oilfish_sce_tb;
         if (became_tile) begin
           fail($sformatf("packet offered %0d cycles after the phase was dropped, a later one than a packet kept", offset));
         end
+
+        // Dropped packets come first in the sweep, so the last one dropped
+        // had its first beat taken in the stop's own cycle.
+        stop_offset = offset;
+        stop_from_phase = in_first_cycle - phase_cycle;
+
         next_tile[0] = field_beat(2'd0, 1'b0);
         next_tile[1] = field_beat(2'd0, 1'b1);
         in_queue.push_back(next_tile[0]);
@@ -2165,6 +2182,136 @@ module oilfish_sce_tb;
     $display("abort against a packet, by offset 0 to %0d: %s", stop_offsets - 1, pattern);
     if (pattern[0] != "d" || !became_tile) begin
       fail($sformatf("abort against a packet: the sweep (%s) does not span the stop", pattern));
+    end
+  endtask
+
+  // A second stop while the discard after a first one still runs, one core
+  // cycle later against the discarded packet's tlast in each pass. The
+  // discard must end at that tlast whichever comes first, and the next
+  // packet is the next tile. An error stop can only be the first stop here,
+  // since it needs a short tile in a bank and no tile fills while the
+  // discard runs.
+  localparam int DISCARD_TAIL_BEATS = 12;
+
+  int discard_stop_window = 6;
+
+  function automatic bit has_stop_cycle(input string pattern);
+    for (int i = 0; i < pattern.len(); i++) begin
+      if (pattern[i] == "o") begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic stop_during_discard_sweep(input bit error_first);
+    logic [135:0] next_tile [2];
+    logic [31:0]  status;
+    logic [31:0]  tiles;
+    string        what;
+    string        when;
+    string        pattern;
+    longint       phase_cycle;
+    longint       distance;
+    int           offset;
+    bit           error;
+    bit           dropped;
+
+    what = error_first ? "an abort in the discard after an error stop" : "an abort in the discard after an abort";
+    if (stop_offset < 0) begin
+      fail({"no stop cycle measured before ", what});
+      return;
+    end
+    write_copy_bundles();
+    pattern = "";
+    for (int step = -discard_stop_window; step <= discard_stop_window; step++) begin
+
+      // packet open at the first stop, behind a short tile before an error stop
+      start_waiting_program();
+      if (error_first) begin
+        ahb_write(CONTROL_ADDR, 32'h2);
+        in_queue.push_back(field_beat(2'd0, 1'b1));
+      end
+      for (int i = 0; i < 3; i++) begin
+        in_queue.push_back(field_beat(2'd0, 1'b0));
+      end
+      wait_input_idle(2000, {"open packet before ", what});
+      if (error_first) begin
+        ahb_write(PROGRAM_ADDR, 32'h0002_0000);
+        ahb_write(CONTROL_ADDR, 32'h1);
+        wait_program_end(status, 100);
+        check_status_fields(32'h104, 32'h3FF, {"after the first stop, ", what});
+      end else begin
+        ahb_write(CONTROL_ADDR, 32'h2);
+        check_status_fields(32'h080, 32'h3FF, {"after the first stop, ", what});
+      end
+      ahb_expect(TILES_ADDR, 32'h40, 32'h7F, {"TILES after the first stop, ", what});
+
+      // more of the packet, then a second program waiting for its tables
+      for (int i = 0; i < 5; i++) begin
+        in_queue.push_back(field_beat(2'd0, 1'b0));
+      end
+      wait_input_idle(2000, {"discarded beats before ", what});
+      start_waiting_program();
+      ahb_expect(TILES_ADDR, 32'h40, 32'h7F, {"TILES in the discard before ", what});
+
+      // rest of the packet and the abort from one clock phase
+      offset = stop_offset - (DISCARD_TAIL_BEATS - 1) + step;
+      if (offset < 0) begin
+        stop_bench({"no room ahead of the stop for the packet end of ", what});
+      end
+      wait_clock_phase(STOP_PHASE_PS);
+      phase_cycle = core_cycle;
+      fork
+        begin
+          repeat (offset) @(posedge core_clk);
+          for (int i = 0; i < DISCARD_TAIL_BEATS; i++) begin
+            in_queue.push_back(field_beat(2'd0, i == DISCARD_TAIL_BEATS - 1));
+          end
+        end
+        begin
+          repeat (STOP_WRITE_DELAY) @(negedge fab_clk);
+          ahb_access(1'b1, CONTROL_ADDR, 3'd2, 32'h2, HTRANS_NONSEQ, error, tiles, dropped);
+          if (error || dropped) begin
+            fail({"ABORT got ERROR, ", what});
+          end
+        end
+      join
+      wait_input_idle(2000, {"packet end against ", what});
+      distance = in_tlast_cycle - phase_cycle - stop_from_phase;
+      if (distance > 0) begin
+        pattern = {pattern, "a"};
+        when = $sformatf("%s, tlast taken %0d cycles after the stop", what, distance);
+      end else if (distance == 0) begin
+        pattern = {pattern, "o"};
+        when = $sformatf("%s, tlast taken in the stop's cycle", what);
+      end else begin
+        pattern = {pattern, "b"};
+        when = $sformatf("%s, tlast taken %0d cycles before the stop", what, -distance);
+      end
+      check_status_fields(32'h080, 32'h3FF, {"after ", when});
+      ahb_expect(TILES_ADDR, 32'h0, 32'h7F, {"TILES after the discarded packet, ", when});
+
+      // the next packet is the next tile, in bank 0
+      next_tile[0] = field_beat(2'd0, 1'b0);
+      next_tile[1] = field_beat(2'd0, 1'b1);
+      in_queue.push_back(next_tile[0]);
+      in_queue.push_back(next_tile[1]);
+      wait_input_idle(2000, {"packet after ", when});
+      ahb_read(TILES_ADDR, tiles);
+      if (tiles[6:0] != 7'h21) begin
+        fail($sformatf("TILES %h with the packet after %s, 021 expected", tiles[6:0], when));
+      end
+
+      // We run the copy only on a closed tile, because a program with none
+      // would wait for its LOAD for the rest of the bench.
+      if (tiles[1:0] != 2'b00) begin
+        copy_tile(next_tile, 32'h008, {"the first program after ", when});
+      end
+    end
+    $display("%s, tlast before (b), on (o) or after (a) the stop, by pass: %s", what, pattern);
+    if (pattern[0] != "b" || pattern[pattern.len() - 1] != "a" || !has_stop_cycle(pattern)) begin
+      fail($sformatf("%s: the sweep (%s) does not span the stop", what, pattern));
     end
   endtask
 
@@ -2202,6 +2349,8 @@ module oilfish_sce_tb;
     held_beats_at_stop(1'b1, HELD_WHOLE);
     held_beats_at_stop(1'b0, HELD_TABLE);
     abort_against_packet_sweep();
+    stop_during_discard_sweep(1'b0);
+    stop_during_discard_sweep(1'b1);
 
     // a new program on a new packet
     run_case("fold_64", 1, 0, READY_HIGH, 100);
