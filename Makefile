@@ -187,16 +187,18 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(call stamp,scripts/layout_png.p
 	$(PYTHON_EXE) scripts/layout_png.py $(RESULTS)/6_final.def $(REPORTS)/6_final.png 800
 
 # hand-off views
-# Each timing model is written in a session of its own corner, with a second
-# library for min analysis, and each mode's constraints in a session of
-# their own. ASAP7 has one set of extraction rules, so both corners hand off
+# Each timing model is written in a session of its own corner, after a
+# session that reads its inputs' slews, with a second library for min
+# analysis, and each mode's constraints in a session of their own. ASAP7 has one set of extraction rules, so both corners hand off
 # the same parasitics.
 VIEW_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(call stamp,flow/scripts/views.tcl $(POST_PLACE_TCL) $(SDC))
 
 $(addprefix $(VIEWS)/oilfish_sce,_ss.lib _ss_min.lib .lef .v _sim.v) &: $(VIEW_INPUTS)
+	export VIEW_CORNER=ss VIEW_PORT_SLEWS=1; $(call RUN_STAGE,views,6_views_ss_slews)
 	export VIEW_CORNER=ss; $(call RUN_STAGE,views,6_views_ss)
 
 $(addprefix $(VIEWS)/oilfish_sce,_ff.lib _ff_min.lib) &: $(VIEW_INPUTS)
+	export VIEW_CORNER=ff VIEW_PORT_SLEWS=1; $(call RUN_STAGE,views,6_views_ff_slews)
 	export VIEW_CORNER=ff; $(call RUN_STAGE,views,6_views_ff)
 
 $(VIEWS)/oilfish_sce_%.sdc: $(RESULTS)/6_final.odb $(call stamp,flow/scripts/views.tcl $(POST_PLACE_TCL) $(SDC))

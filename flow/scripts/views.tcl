@@ -39,6 +39,31 @@ foreach lib [dict get [list ss $libs ff $fast_libs] $corner] {
   read_liberty $lib
 }
 read_db $results/6_final.odb
+
+# port slews
+# VIEW_PORT_SLEWS writes, for the corner, the transition that each input's
+# driver gives it on the routed block. The model session reads them in
+# place of the drivers.
+set slews_file $build/objects/port_slews_$corner.tcl
+if {[info exists ::env(VIEW_PORT_SLEWS)]} {
+  set ::clock_tree_built 1
+  read_sdc $func_sdc
+  read_spef $results/6_final.spef
+  file mkdir [file dirname $slews_file]
+  set file [open $slews_file w]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    foreach side {max min} {
+      foreach rf {rise fall} {
+        puts $file [format "set_input_transition -%s -%s %.3f \[get_ports {%s}\]" $rf $side \
+          [get_property $port slew_${side}_$rf] $name]
+      }
+    }
+  }
+  close $file
+  exit
+}
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -175,7 +200,9 @@ if {$corner eq "ss"} {
 # timing model
 # One corner is loaded, since with both the fast model gets the slow
 # clock-to-output. Port drivers are left out of the constraints, because
-# write_timing_model would add the clock port's driver to every arc.
+# write_timing_model would add the clock port's driver to every arc. Each
+# input takes its driver's transition instead, since with an ideal edge at
+# core_clk the model's clock tree came out a few ps early.
 set ::clock_tree_built 1
 rename set_driving_cell block_set_driving_cell
 proc set_driving_cell {args} {}
@@ -183,6 +210,7 @@ read_sdc $func_sdc
 rename set_driving_cell {}
 rename block_set_driving_cell set_driving_cell
 read_spef $results/6_final.spef
+source $slews_file
 
 set model $views/oilfish_sce_$corner.lib
 write_timing_model -library_name oilfish_sce_$corner -cell_name oilfish_sce $model
