@@ -394,7 +394,8 @@ Floorplan
 
 The outline is a 1.5:1 rectangle, wider than tall, so data flows west to east
 along the long side. The starting utilization is 48%, counted as standard-cell
-area over the core area less the macros and the keep-out. Signoff's
+area over the core area less the macros and the keep-out's part of the core.
+The outline is sized with the whole keep-out reserved. Signoff's
 ``utilisation_pct`` counts the macros as used area, so it reads higher for the
 same floorplan.
 
@@ -402,8 +403,11 @@ The in-banks stand on the west edge and the out-banks on the east edge under
 the keep-out, with their pins (on the macro's left edge, M4) facing the core.
 The subtable and read-count SRAMs stand in mirrored pairs along the north edge
 with their pins facing a shared channel, and the bundle SRAM beside them, close
-to decode. The keep-out of 25 x 25 um in the north-east corner has no rows and
-is a routing blockage on every layer, for the process and thermal monitor.
+to decode. The keep-out of 25 x 25 um in the die's north-east corner, for
+the process and thermal monitor, has no rows and is a routing blockage on
+every layer. It covers the core's corner and the 1.08 um margin beside it,
+and the abstract leaves it out of the block's outline and obstructions, so
+that the top can place and connect the monitor there.
 
 Register-file region and densities
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
