@@ -10,27 +10,23 @@ east to the reduction network across the tile, and is controlled over
 AHB-Lite on its south edge. What the ports do cycle by cycle is in the
 interface specification.
 
-Every figure here comes from release 1.2, made from commit ``4dbea14`` by
-``make signoff`` in a clean checkout (runs/release_1_2.rst): its final
-database, its views or its signoff run, and is marked so. Signoff passed
-every check of the block on that layout, and ``signoff run --release``
-gave SIGNOFF PASS (see Open items). The comparison of the timing models
-with flat timing failed on one figure (see Views).
+Every figure here comes from release 1.3, made by ``make signoff`` in a
+clean checkout (runs/release_1_3.rst): its final database, its views or its
+signoff run, and is marked so. Signoff passed every check of the block on
+that layout, ``signoff run --release`` gave SIGNOFF PASS, and the project's
+own checks and the comparison of the views with flat timing passed (see
+Open items).
 
-Release 1.2 differs from release 1.1 in placement and in one pin. The three
-multiply-add units are fenced against the register file, mac2 west of it
-and mac0 and mac1 stacked on its east side. The register file's fence
-stands in three strips of its full height, 56.9 um wide in all. The west
-strip holds the read trees of the ports whose units stand west of it and is
-18.5 um wide, sized at 50% of its cells. The middle strip holds the entries
-and the write logic (20.4 um), and the east strip the read trees of the
-east ports (18.0 um). The core reset's synchroniser is placed at the middle
-of the south edge. ``m_axis_tready`` stands in the middle of the stream-out
-pins (y 53.39 um) instead of at their north end, and the stream-out pins
-above it moved north by one slot (runs/place_5.rst to runs/place_7.rst).
-Main's flow after ``4dbea14`` differs from release 1.2 only in the
-placement mode of CI (commit ``19fabee``), which does not change the flow's
-own layout.
+The three multiply-add units are fenced against the register file, mac2
+west of it and mac0 and mac1 stacked on its east side. The register file's
+fence stands in three strips of its full height, 56.9 um wide in all. The
+west strip holds the read trees of the ports whose units stand west of it
+and is 18.5 um wide, sized at 50% of its cells. The middle strip holds the
+entries and the write logic (20.4 um), and the east strip the read trees of
+the east ports (18.0 um). The core reset's synchroniser is placed at the
+middle of the south edge. ``m_axis_tready`` stands in the middle of the
+stream-out pins (y 53.39 um), where its enable reaches all 128 stream-out
+data registers in half the distance.
 
 The block is placed unrotated and unmirrored in every engine slot, because
 the keep-out for the process and thermal monitor sits in the north-east
@@ -46,7 +42,10 @@ its own corner's Liberty loaded, because with both corners loaded the fast
 model got the slow clock-to-output. Each session reads the routed database,
 its extracted parasitics and the functional constraints without their
 ``set_driving_cell`` lines, since ``write_timing_model`` would otherwise add
-the clock port's driver to every arc.
+the clock port's driver to every arc. Each input gets instead the transition
+that its driver gives it on the routed block (16.2 ps on ``core_clk`` at SS),
+read in a session of its own before the model's. With an ideal edge at the
+clock port the models' clock trees came out up to 4.6 ps early at SS.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -92,9 +91,9 @@ the clock port's driver to every arc.
 the longest path, and a second arc in the same library does not help,
 because OpenSTA maps both arcs to the first one's model. With the max view
 alone, the top would therefore time hold at the receivers of our outputs
-with the longest delay. In release 1.2 that is 267.6 ps too late at SS for
+with the longest delay. In release 1.3 that is 281.3 ps too late at SS for
 ``s_axis_tready``, whose longest and shortest clock-to-output in the SS
-models are 754.5 and 486.9 ps in the comparison below. This is why each
+models are 765.3 and 484.0 ps in the comparison below. This is why each
 corner has a second library for min analysis. In OpenROAD or OpenSTA the
 pair is read like this:
 
@@ -123,18 +122,13 @@ clocks, port drivers and loads of the functional constraints, every port
 delay 0 from its clock edge, and no derate or uncertainty. It fails where a
 figure differs by more than 8 ps. That is the hold uncertainty of the
 constraints, because a larger error would use up the margin that the top
-keeps for the boundary. Most of what remains comes from the clock edge at
-the clock port, which is ideal in the models and has the slew of the
-constraints' port driver in the flat timing. ``make selftest-own`` feeds the
-comparison an SS model whose ``m_axis_tvalid`` clock-to-output is scaled by
-0.9, to see it fail. In release 1.2 the comparison in ``make signoff`` found
-47 of the 48 figures within 8 ps (23 of 24 at SS, 24 of 24 at FF) and failed
-(VIEWS FAIL) on the longest clock-to-output of ``m_axis_tvalid`` at SS. The
-SS model gives 662.9 ps there and flat timing 670.9 ps. The difference is
-printed as 8.0 ps and lies just over the 8 ps tolerance, so this arc of the
-SS model is about 8 ps optimistic against flat timing (see Open items).
+keeps for the boundary. The same check holds the abstract to the keep-out
+(see Keep-out). ``make selftest-own`` feeds the comparison an SS model whose
+``m_axis_tvalid`` clock-to-output is scaled by 0.9, and an abstract with an
+M1 obstruction in the keep-out, to see each fail. In release 1.3 the
+comparison in ``make signoff`` found all 48 figures within 1.3 ps.
 
-.. list-table:: Models against flat timing (release 1.2), largest difference
+.. list-table:: Models against flat timing (release 1.3), largest difference
    :header-rows: 1
 
    * - Port or clock
@@ -144,17 +138,17 @@ SS model is about 8 ps optimistic against flat timing (see Open items).
    * - ``s_axis_tvalid``, ``m_axis_tready``, ``ahb_hsel``, ``scan_in[1]``,
        ``scan_in[0]``
      - setup and hold at the port
-     - 2.2
      - 1.3
+     - 0.8
    * - ``s_axis_tready``, ``m_axis_tvalid``, ``ahb_hreadyout``,
        ``scan_out[1]``, ``scan_out[0]``
      - longest and shortest clock-to-output
-     - 8.0 (``m_axis_tvalid`` longest, over the tolerance)
-     - 4.8
+     - 1.1
+     - 0.9
    * - ``core_clk``, ``fab_clk``
      - earliest and latest arrival at the registers
-     - 4.6
-     - 2.1
+     - 1.1
+     - 0.6
 
 Pins
 ----
@@ -171,7 +165,7 @@ stands between bits 65 and 66 of ``m_axis_tdata``, because it enables all
 
 .. Pin table generated by scripts/pin_table.tcl; do not edit by hand.
 
-.. list-table:: Pins (release 1.2, 381 signal pins)
+.. list-table:: Pins (release 1.3, 381 signal pins)
    :header-rows: 1
 
    * - Port
@@ -380,9 +374,9 @@ is inside the block, through two-flop synchronisers and held registers, and
 is bounded by one core_clk period, so the block adds no path between the
 clocks at the top. Each clock port drives a BUFx16f beside it, which drives
 the tree's root, so a clock pin presents about 2.5 fF to the top (2.55 fF
-on core_clk and 2.56 fF on fab_clk in the SS models of release 1.2).
+on core_clk and 2.55 fF on fab_clk in the SS models of release 1.3).
 
-.. list-table:: Clocks (release 1.2)
+.. list-table:: Clocks (release 1.3)
    :header-rows: 1
 
    * - Clock
@@ -394,29 +388,26 @@ on core_clk and 2.56 fF on fab_clk in the SS models of release 1.2).
    * - ``core_clk``
      - 889 ps
      - 10 ns
-     - 284 to 392, mean 333
-     - mean 253
-     - 176 to 252, mean 208
+     - 280 to 387, mean 330
+     - mean 251
+     - 174 to 241, mean 206
    * - ``fab_clk``
      - 2.5 ns
      - 10 ns
-     - 78 to 86, mean 86
+     - 82 to 91, mean 86
      - mean 65
-     - 48 to 55, mean 53
+     - 50 to 57, mean 53
 
 The ranges are the earliest and latest arrival at the registers' clock pins
-from the views, with an ideal edge at the port and no derate. The means are
-signoff's, from its timing of release 1.2 in the functional mode, with the
-port driver of the constraints, which adds about 4 ps at SS, so the fab_clk
-mean lies at the top of the range from the view. The earliest core_clk
-arrival at SS and at FF is at the clock pin of the in-bank 0 SRAM
-(``u_in_bank0``), and the latest at the host crossing's register
-``u_host_core/cross_rdata[13]``. There is no TT view, so at TT only
-signoff's mean is given.
+from the views, with the port driver of the constraints and no derate. The
+means are signoff's, from its timing of release 1.3 in the functional mode.
+The earliest core_clk arrival at SS is at the clock pin of the in-bank 0
+SRAM (``u_in_bank0``). There is no TT view, so at TT only signoff's mean is
+given.
 
 The port budgets below count from the mean arrival at the block's
 registers. The top's tree must therefore reach our clock port one mean
-insertion ahead of the registers that talk to us, about 333 ps at SS for
+insertion ahead of the registers that talk to us, about 330 ps at SS for
 core_clk.
 
 Port budgets
@@ -533,7 +524,7 @@ the fab_clk flops and chains 1 to 7 the core_clk flops, so no chain mixes
 the clocks. The chains shift at 100 MHz on both clocks with ``scan_en`` and
 ``test_mode`` at 1 and both resets held high.
 
-.. list-table:: Scan chains (release 1.2)
+.. list-table:: Scan chains (release 1.3)
    :header-rows: 1
 
    * - Chain
@@ -558,17 +549,17 @@ the clocks. The chains shift at 100 MHz on both clocks with ``scan_en`` and
      - ``scan_in[7]``
      - ``scan_out[7]``
      - core_clk
-     - 827
-     - yes
+     - 828
+     - no
 
 The SDFH flop has only an inverted output, so a chain with an odd number of
 flops inverts its data. The longest chain takes 831 shift cycles, 8.31 us at
-100 MHz. In release 1.2 the worst shift setup slack is +604.1 ps at SS, on
+100 MHz. In release 1.3 the worst shift setup slack is +590.5 ps at SS, on
 the one-period bound of the host crossing (``u_host_core/cross_rdata[21]``
 to ``u_host_fab/ahb_hrdata[21]``). The margins of the scan enable and of the
 chains themselves were not read out separately for this release. Shift hold
-is the functional hold (+4.0 ps at FF). These figures are from signoff's
-timing of release 1.2's final database and parasitics with the shift
+is the functional hold (+3.3 ps at FF). These figures are from signoff's
+timing of release 1.3's final database and parasitics with the shift
 constraints. The chain lengths were traced on the same database from each
 ``scan_in`` pin to its ``scan_out`` pin. The scan shift simulation in
 ``make signoff-own`` shifts a walking one and a random pattern through
@@ -625,11 +616,11 @@ pads, and each pad feeds the M9 straps of its net under it at three points
 
 The limit is 3% static drop per rail. The drop is measured from the pads
 down, so the package and bump drop of the top adds to it, and the 3% is
-shared between the levels. In release 1.2 signoff's IR check found 1.41%
-(9.89 mV) on VDD, worst at the in-bank 1 SRAM (``u_in_bank1``), and 1.12%
-(7.81 mV) on VSS, worst at a stream-out cell near the east edge
-(``u_stream_out/_1859_``). Its power check gives 43.9 mW at TT in the
-functional mode, 24.1 mW of it in the SRAMs, from the activity of the fold
+shared between the levels. In release 1.3 signoff's IR check found 1.41%
+(9.90 mV) on VDD, worst at the in-bank 1 SRAM (``u_in_bank1``), and 1.25%
+(8.75 mV) on VSS, worst at a core_clk leaf buffer near the east edge
+(``clkbuf_leaf_19_core_clk_regs``). Its power check gives 44.0 mW at TT in
+the functional mode, 24.1 mW of it in the SRAMs, from the activity of the fold
 workload on the final netlist. That simulation has no cell delays, so
 glitch power is left out. Both figures are estimates (see SRAM models).
 
@@ -637,14 +628,24 @@ Keep-out
 --------
 
 The monitor's corner is the 25 x 25 um square in the north-east corner of
-the core, x 161.84 to 186.84 um and y 99.2 to 124.2 um in the block's
-coordinates. The block has no cells there and no wires on any layer, since
-its floorplan puts a routing obstruction on M1 to M9 over it. In release 1.2
-the floorplan check of ``make signoff-own`` found it free of cells, wires, vias
-and pins, with its routing obstruction on M1 to M9 and Pad. The abstract
-obstructs it on every routing and cut layer from M1 to Pad. The bump
-alignment above counts no pad over it. The top places the monitor there and
-must route nothing of its own over the square.
+the die, x 162.92 to 187.92 um and y 100.28 to 125.28 um in the block's
+coordinates. It covers the core's corner and the 1.08 um margin beside it.
+The block has no cells there and no wires on any layer, since its floorplan
+puts a routing obstruction on M1 to M9 and Pad over it. In release 1.3 the
+floorplan check of ``make signoff-own`` found it free of cells, wires, vias
+and pins, with that obstruction on every routing layer. The bump alignment
+above counts no pad over it.
+
+The abstract leaves the square free, so that the top can place and connect
+the monitor there. Its obstructions on M1 to M7 and their cuts cover the die
+less the square, as two rectangles south and west of it, and the layers
+above carry only the supply straps. Its OVERLAP shapes give the same outline,
+because a LEF macro's SIZE is a rectangle. The kit's technology LEF has its
+OVERLAP layer commented out, so OpenROAD reading the abstract with it warns
+(ODB-0176), drops those shapes and takes the outline as the full rectangle.
+The views check of ``make views`` holds the abstract to the square: no pin or
+obstruction shape inside it, and OVERLAP shapes that cover exactly the
+outline less the square (``scripts/check_abstract.tcl``).
 
 SRAM models
 -----------
@@ -677,39 +678,30 @@ write into the old word and fakeram7_64x256 ships as an empty stub.
 Open items
 ----------
 
-Signoff's whole run on release 1.2's layout passed every check of the
-block, ``record`` among them, and ``signoff run --release`` then gave
-SIGNOFF PASS (runs/release_1_2.rst). Signoff has no open item of the
-block.
+Signoff's whole run on release 1.3's layout passed every check of the
+block, ``record`` among them once runs/signoff.csv had been renewed, and
+``signoff run --release`` then gave SIGNOFF PASS (runs/release_1_3.rst).
+Signoff has no open item of the block.
 
 The project's own checks (``make signoff-own``) ran on the same database
 and passed every item. Among them are the floorplan check, the scan shift
 simulation of all eight chains, the four-state check, the SLVT share
-(16.4%) and the insertion delay of both clocks. Every clock-gate group of
-core_clk passed, with the ungated registers within 57.4 ps and every gated
-group within 38.1 ps, against 60 ps. The mean of the in-bank 0 SRAM's gate
-lies 51.2 ps below that of the ungated registers, against 60 ps. The
-register file's region covers 20.4% of the core, its worst read
-slack is 173.6 ps at SS and 430.6 ps at FF, and its adjacency to the
-multiply-add units now passes (mac0 and mac1 0.0 um and mac2 1.0 um from
-it, against 10 um, and no unit's box overlapping it by more than 1.3%,
-against 10%). The comparison of the models with flat timing, which
-``make signoff`` runs after these checks, failed on the figure in the
-table below, so ``make signoff`` ended with ``signoff: FAIL in views``.
-The item is listed in signoff/pending.
+(15.9%) and the insertion delay of both clocks. Every clock-gate group of
+core_clk passed, with the ungated registers within 41.3 ps and every gated
+group within 31.7 ps, against 60 ps. The register file's region covers
+20.5% of the core, its worst read slack is 174.9 ps at SS and 472.1 ps at
+FF, and its adjacency to the multiply-add units passes (mac0 and mac1
+0.0 um and mac2 1.3 um from it, against 10 um, and no unit's box
+overlapping it by more than 2.1%, against 10%). The comparison of the
+models with flat timing passed (see Views), so ``make signoff`` passed as a
+whole.
 
-.. list-table:: Check that failed (release 1.2)
-   :header-rows: 1
-
-   * - Check
-     - Figures
-   * - models against flat timing (``scripts/check_views.sh``)
-     - the longest clock-to-output of ``m_axis_tvalid`` at SS is 662.9 ps
-       in the model and 670.9 ps in flat timing, 8.0 ps apart (tolerance
-       8 ps), and the other 47 figures are within the tolerance
-
-Port skew of core_clk passed with 13.3 ps to spare (31.2 ps against
-44.45 ps at SS, on the stream-in register ``u_stream_in/fill_last``).
+Port skew of core_clk passed with 16.4 ps to spare (28.0 ps against
+44.45 ps at SS, on the stream-in register ``u_stream_in/head_data[126]``).
+The thinnest margins are hold at FF (+3.3 ps, from the host core's
+``hb_wdata[221]`` into the bundle SRAM, whose timing view is typical only)
+and setup at SS (+18.7 ps, from ``m_axis_tready`` to a stream-out data
+register).
 
 Beyond sign-off, these points are open for integration:
 
@@ -717,9 +709,6 @@ Beyond sign-off, these points are open for integration:
   top needs the netlist with the shift constraints and the parasitics.
 - The abstract carries no antenna information, so nets that cross the
   block's edge are not checked for antennas by a top router that reads it.
-- The SS model's longest clock-to-output of ``m_axis_tvalid`` is about
-  8 ps optimistic against flat timing. Setup at its receiver at SS should
-  be taken as 8 ps worse than the model shows.
 - The comparison of models and flat timing covers the ports and clocks in
   its table, not every port, and there is no TT model.
 - The hand-off constraints name internal clock pins as the reference of

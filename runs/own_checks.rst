@@ -173,3 +173,23 @@ were detected, since the register file's adjacency now passes on the good
 database. ``view_arc`` was not: the views comparison already fails on the
 good input, on the same ``m_axis_tvalid`` figure at SS (8.0 ps against
 8 ps), so there is no passing baseline to break. It stays a miss.
+
+Run own_checks_4
+----------------
+
+The views check gained the abstract's check against the keep-out
+(``scripts/check_abstract.tcl``), and the selftest a case for it:
+``abstract_keepout`` copies the views and adds an M1 obstruction of
+5 x 5 um inside the keep-out to the abstract. The abstract check fails on
+that copy with ``ABSTRACT FAIL: OBS shape on M1 overlaps the keep-out``,
+and the views check with it. We also ran the abstract check on three
+hand-made abstracts: one whose second OBS rectangle ran over the keep-out,
+one without OVERLAP shapes and one with a POLYGON in a pin; each failed,
+naming the shape, the missing OVERLAP or the unread line.
+
+On release 1.3's final database (``make selftest-own SELFTEST_DB=<the
+release clone's build>/oilfish_sce/results/6_final.odb``, with the scripts
+of commit ``ed1043f``, about 26 minutes beside the release's own runs) the
+selftest detected 17 of 17 cases and passed. ``view_arc`` was detected
+again, because the views comparison passes on the good input (largest
+difference 1.3 ps), and ``abstract_keepout`` was detected.

@@ -367,3 +367,13 @@ corner in ``func``. Each row names its record.
      - 12,822 router violations (iteration 2)
      - not read
      - place_7.rst
+   * - release 1.3
+     - 59d6019 (layout), 51f5340 (record and release)
+     - clean checkout, make signoff (2 h 9 min), then make signoff with --record and signoff run --release: SIGNOFF PASS (29 passed)
+     - +0.019 (signoff)
+     - 0.0
+     - +0.003 (FF, signoff)
+     - 0 (global route)
+     - 0 router violations (iteration 32), DRC and LVS pass
+     - 8,333
+     - release_1_3.rst
