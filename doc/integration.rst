@@ -44,8 +44,8 @@ its extracted parasitics and the functional constraints without their
 ``set_driving_cell`` lines, since ``write_timing_model`` would otherwise add
 the clock port's driver to every arc. Each input gets instead the transition
 that its driver gives it on the routed block (16.2 ps on ``core_clk`` at SS),
-read in a session of its own before the model's. With an ideal edge at the
-clock port the models' clock trees came out up to 4.6 ps early at SS.
+read in a session of its own before the model's, so that the model's clock
+trees see the edge they see in context.
 
 .. list-table:: Hand-off views
    :header-rows: 1

@@ -32,25 +32,22 @@ the views with flat timing passed on the same layout. Release 1.3 is signed
 off, and signoff/pending lists no open item. The commits after `51f5340`
 change only documents and run records.
 
-## Release 1.3 against release 1.2
+## Release 1.3
 
-- **Stream in.** An abort or an error stop now drops the tdest 0 beats held
-  in the skid buffer ahead of the in-banks, and one taken in the stop's
-  cycle, and the discard that follows is decided at the pins. Before, the
-  held beats and the rest of their packet became the next program's tile.
-  The bench's `test=errors` run has five cases of held beats at a stop and
-  two sweeps of a stop against a packet's beats, each failing on the RTL
-  before the mend. This is the only RTL change since the freeze at `65e5ef2`.
+- **Stream in.** An abort or an error stop drops the tdest 0 beats held in
+  the skid buffer ahead of the in-banks, and one taken in the stop's cycle,
+  and the discard that follows is decided at the pins. The bench's
+  `test=errors` run covers held beats at a stop in five cases and a stop
+  against a packet's beats in two sweeps. This is the only RTL change since
+  the freeze at `65e5ef2`.
 - **Keep-out.** The monitor's 25 x 25 um square is the die's north-east
-  corner (x 162.92 to 187.92 um, y 100.28 to 125.28 um), 1.08 um further
-  north-east than before. The abstract blocks M1 to M7 over the die less
-  the square, has no obstruction above, and gives the outline without the
-  square as OVERLAP shapes, so that the top can place and connect the
-  monitor there. The views check holds the abstract to that.
+  corner (x 162.92 to 187.92 um, y 100.28 to 125.28 um). The abstract
+  blocks M1 to M7 over the die less the square, has no obstruction above,
+  and gives the outline without the square as OVERLAP shapes, so that the
+  top can place and connect the monitor there. The views check holds the
+  abstract to that.
 - **Views.** Each timing model is written with every input at its port
-  driver's transition, in place of an ideal edge. The largest difference
-  from flat timing fell from 6.9 ps (the old models on this layout,
-  `m_axis_tvalid` at SS) to 1.3 ps.
+  driver's transition, and the models lie within 1.3 ps of flat timing.
 
 The floorplan, fences and placement settings are those of release 1.2
 (runs/place_5.rst to runs/place_7.rst): the three multiply-add units are
@@ -133,7 +130,7 @@ changes, through sha256 stamps under `build/`.
   each, so the stage takes 26 to 31 minutes on 8 threads. CI places
   without that weighting (since `19fabee`), so CI's placement and its
   checks are not those of the flow's own placement. `.ci/run` passed in
-  CITIME in a rehearsal on a fresh clone at `CICOMMIT` with an empty HOME.
+  9 min 20 s in a rehearsal on a fresh clone at `7bf2cea` with an empty HOME.
 - The registered selects of the west ports and the buffers on their nets
   meet at the west strip's middle. In release 1.2 after placement the 5 um
   squares there still held 84 to 93% of cell area from y 50 to 60 um, and
