@@ -177,6 +177,11 @@ changes, through sha256 stamps under `build/`.
   gate, but not to the 92 fab_clk scan flops, whose SE pins are held: the
   specification bounds every path between the clocks by one core_clk period,
   which the enable's own input delay exceeds.
+- The bench has no case of a core reset while beats are held ahead of the
+  in-banks. In the sweep of a stop that lands during a discard, an error
+  stop is covered as the first stop only, because a second one needs a
+  closed tile, which the discard keeps from filling. TILES[6] also reads 1
+  for the cycle or two in which beats dropped at a stop are still held.
 - The four-state check excludes `ahb_hrdata` and `m_axis_tdata` by design,
   and the scan shift simulation has no delays, so shift-mode hold is left to
   signoff's timing.
