@@ -551,10 +551,14 @@ crosses by a four-phase request and acknowledge with the address and data
 held. At 400 MHz and 1.125 GHz a read has four wait states, a bundle-window
 read four or five, and a write five. These figures hold when the crossing is
 idle. An access that directly follows another core-range access has six or
-seven wait states, and a bundle-window read six to eight. ID and FAB_STATUS
-have one wait state. While the core is in reset, or until
-FAB_STATUS.CORE_READY reads 1, every access from 0x010 up, to a register or
-not, gets an ERROR response.
+seven wait states, and a bundle-window read six to eight. Each of these is one
+fewer when the earlier access got an ERROR response from the core (see Writes
+during a run), whose second cycle gives the crossing a cycle more to return to
+idle. The crossing is idle when an address phase is sampled at the fourth
+rising edge of fab_clk or later after the rising edge that ended the last
+core-range access. ID and FAB_STATUS have one wait state. While the core is in
+reset, or until FAB_STATUS.CORE_READY reads 1, every access from 0x010 up, to
+a register or not, gets an ERROR response.
 
 .. list-table:: Register map
    :header-rows: 1

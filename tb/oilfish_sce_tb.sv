@@ -133,6 +133,11 @@ module oilfish_sce_tb;
 
   longint  core_cycle = 0;
   longint  fab_cycle = 0;
+
+  // core-range AHB accesses whose wait states were judged, and not
+  int      ahb_waits_idle = 0;
+  int      ahb_waits_following = 0;
+  int      ahb_waits_unjudged = 0;
   int      error_count = 0;
 
   // Loop bounds around bus accesses are variables, so that the simulator
@@ -287,6 +292,8 @@ module oilfish_sce_tb;
   end
 
   task automatic finish_bench();
+    $display("AHB core-range wait states judged: %0d with the crossing idle, %0d directly following, %0d not judged",
+             ahb_waits_idle, ahb_waits_following, ahb_waits_unjudged);
     print_failures();
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -478,6 +485,63 @@ module oilfish_sce_tb;
   bit          ahb_reply_dropped = 0;
   logic [31:0] ahb_reply_rdata = '0;
 
+  // Wait states of core-range accesses. The specification gives them at
+  // 400 MHz and 1.125 GHz: with the crossing idle a read has four, a
+  // bundle-window read four or five and a write five; an access whose
+  // address phase directly follows another access passed to the core has six
+  // or seven, a bundle-window read six to eight, and one fewer each when that
+  // earlier access got an ERROR response. The crossing counts as idle when
+  // the address phase is sampled three or more fab_clk cycles after the
+  // previous core-range access ended: by then the acknowledge of that access
+  // has fallen back through its synchroniser whatever the clocks' phase.
+  // Judged are OKAY responses whose address phase comes at least eight
+  // fab_clk cycles after the last change of a reset pin, with no reset during
+  // the access; a following access is judged only when the access before it
+  // met the same terms, so that its ERROR, if any, came from the core. The
+  // rest, and accesses with one or two idle cycles between, are counted and
+  // not judged.
+  realtime ahb_cross_end_ns = -1000.0;
+  bit      ahb_cross_end_error = 1'b0;
+  bit      ahb_cross_end_clean = 1'b0;
+  realtime ahb_reset_pin_ns = -1000.0;
+
+  always @(core_rst_n or fab_rst_n) begin
+    ahb_reset_pin_ns = $realtime;
+  end
+
+  function automatic void check_core_waits(input logic [11:0] addr, input bit write, input int waits,
+                                           input realtime address_ns);
+    int  gap;
+    bit  bundle_read;
+    int  low;
+    int  high;
+    bit  idle;
+
+    gap = $rtoi((address_ns - ahb_cross_end_ns) / fab_period_ns + 0.5);
+    bundle_read = !write && addr >= BUNDLE_ADDR;
+    if (gap >= 3) begin
+      idle = 1'b1;
+      low = write ? 5 : 4;
+      high = bundle_read ? 5 : low;
+      ahb_waits_idle++;
+    end else if (gap == 0 && ahb_cross_end_clean) begin
+      idle = 1'b0;
+      low = ahb_cross_end_error ? 5 : 6;
+      high = low + (bundle_read ? 2 : 1);
+      ahb_waits_following++;
+    end else begin
+      ahb_waits_unjudged++;
+      return;
+    end
+    if (waits < low || waits > high) begin
+      fail($sformatf("AHB %s %h %s: %0d wait states, %0d to %0d expected", write ? "write to" : "read of", addr,
+                     idle ? "with the crossing idle"
+                          : ahb_cross_end_error ? "directly after a core-range access that got ERROR"
+                                                : "directly after a core-range access that got OKAY",
+                     waits, low, high));
+    end
+  endfunction
+
   // Starts at a falling edge of fab_clk and ends at the falling edge before
   // the rising edge that closes the data phase, so the next address phase
   // can go on the bus at once.
@@ -490,6 +554,10 @@ module oilfish_sce_tb;
     logic [11:0] addr;
     logic [1:0]  trans;
     bit          write;
+    bit          core_range;
+    bit          clean;
+    int          core_resets_at_start;
+    realtime     address_ns;
 
     forever begin
       wait (ahb_request);
@@ -503,6 +571,8 @@ module oilfish_sce_tb;
       ahb_reply_rdata = '0;
       ahb_reply_dropped = 1'b0;
       resets_at_start = fab_reset_count;
+      core_resets_at_start = core_reset_count;
+      core_range = trans[1] && addr >= CONTROL_ADDR && ahb_request_size == 3'd2 && addr[1:0] == 2'd0;
       lenient = !fab_rst_n || fab_high_edges <= 2;
 
       // address phase
@@ -524,6 +594,7 @@ module oilfish_sce_tb;
           ahb_reply_dropped = 1'b1;
         end
       end
+      address_ns = $realtime;
       if (!ahb_reply_dropped) begin
         @(negedge fab_clk);
         ahb_hsel = 1'b0;
@@ -579,6 +650,22 @@ module oilfish_sce_tb;
             fail($sformatf("AHB %h: first ERROR cycle followed by OKAY", addr));
           end
         end
+      end
+      // an access far from any reset, and in the timing the figures are given for
+      clean = core_range && !lenient && !ahb_reply_dropped && core_rst_n && fab_rst_n
+              && core_reset_count == core_resets_at_start && address_ns - ahb_reset_pin_ns >= 8.0 * fab_period_ns
+              && (core_period_ns - 0.889) ** 2 < 1.0e-8 && (fab_period_ns - 2.5) ** 2 < 1.0e-8;
+      if (core_range && !ahb_reply_dropped) begin
+        if (clean && !ahb_reply_error) begin
+          check_core_waits(addr, write, waits, address_ns);
+        end else begin
+          ahb_waits_unjudged++;
+        end
+      end
+      if (core_range || ahb_reply_dropped) begin
+        ahb_cross_end_ns = $realtime;
+        ahb_cross_end_error = ahb_reply_error;
+        ahb_cross_end_clean = clean;
       end
 
       // response and data
@@ -1271,6 +1358,57 @@ module oilfish_sce_tb;
     check_idle_tiles("after mac_edges");
   endtask
 
+  // Core-range accesses whose address phases directly follow one another,
+  // for the wait-state figures of a following access: after OKAY and after
+  // an ERROR from the core, to a register, a bundle-window read and a write.
+  // The AHB master judges each; this task checks that it judged them all.
+  // busy: the program is waiting, so bundle reads and PROGRAM writes get
+  // ERROR; else the engine is idle.
+  task automatic back_to_back_accesses(input bit busy);
+    bit          error;
+    bit          dropped;
+    logic [31:0] data;
+    int          judged;
+    int          errors;
+
+    // the first access finds the crossing idle
+    repeat (4) @(negedge fab_clk);
+    judged = ahb_waits_following;
+    errors = 0;
+    if (busy) begin
+      ahb_access(1'b1, PROGRAM_ADDR, 3'd2, case_regs[0] ^ 32'h1, HTRANS_NONSEQ, error, data, dropped);
+      errors += !error;
+      ahb_access(1'b0, STATUS_ADDR, 3'd2, 32'h0, HTRANS_NONSEQ, error, data, dropped);
+      errors += error || !data[WAITING];
+      ahb_access(1'b0, TILES_ADDR, 3'd2, 32'h0, HTRANS_NONSEQ, error, data, dropped);
+      errors += error;
+      ahb_access(1'b0, BUNDLE_ADDR + 12'h004, 3'd2, 32'h0, HTRANS_NONSEQ, error, data, dropped);
+      errors += !error;
+      ahb_access(1'b0, PROGRAM_ADDR, 3'd2, 32'h0, HTRANS_NONSEQ, error, data, dropped);
+      errors += error || ((data ^ case_regs[0]) & PROGRAM_MASK) != 0;
+      judged = ahb_waits_following - judged - 3;
+    end else begin
+      ahb_access(1'b1, LOOP_ADDR, 3'd2, case_regs[1], HTRANS_NONSEQ, error, data, dropped);
+      errors += error;
+      ahb_access(1'b0, LOOP_ADDR, 3'd2, 32'h0, HTRANS_NONSEQ, error, data, dropped);
+      errors += error || ((data ^ case_regs[1]) & LOOP_MASK) != 0;
+      ahb_access(1'b0, BUNDLE_ADDR + 12'h004, 3'd2, 32'h0, HTRANS_NONSEQ, error, data, dropped);
+      errors += error || data != case_bundles[0][32 +: 32];
+      ahb_access(1'b1, BUNDLE_ADDR + 12'h004, 3'd2, case_bundles[0][32 +: 32], HTRANS_NONSEQ, error, data, dropped);
+      errors += error;
+      ahb_access(1'b0, STATUS_ADDR, 3'd2, 32'h0, HTRANS_NONSEQ, error, data, dropped);
+      errors += error;
+      judged = ahb_waits_following - judged - 4;
+    end
+    if (errors != 0) begin
+      fail($sformatf("%0d back-to-back accesses %s got the wrong response or data", errors, busy ? "during a wait" : "while idle"));
+    end
+    if (judged != 0) begin
+      fail($sformatf("back-to-back accesses %s: %0d judged as following accesses, against the number expected",
+                     busy ? "during a wait" : "while idle", judged));
+    end
+  endtask
+
   // gather: odd operand count, short last tile, tables before START and
   // after it, an abort while the program waits for its tables, and the
   // length of a program that issues no bundle
@@ -1301,6 +1439,7 @@ module oilfish_sce_tb;
     ahb_write_error(CHALLENGE_ADDR + 12'h8, ~case_regs[4], 3'd2, "CHALLENGE write during a wait");
     ahb_write_error(BUNDLE_ADDR + 12'h01C, 32'hA5A5_5A5A, 3'd2, "bundle write during a wait");
     ahb_read_error(BUNDLE_ADDR + 12'h004, 3'd2, "bundle read during a wait");
+    back_to_back_accesses(1'b1);
     check_case_registers("after writes during a wait");
     ahb_write(CONTROL_ADDR, 32'h2);
     wait_status_bit(WAITING, 1'b0, 20, status);
@@ -1309,6 +1448,7 @@ module oilfish_sce_tb;
     end
     bank_parity_known = 0;
     check_idle_tiles("after an abort during a wait");
+    back_to_back_accesses(1'b0);
 
     // tables sent only after START
     expect_case_outputs();
