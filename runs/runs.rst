@@ -377,3 +377,9 @@ corner in ``func``. Each row names its record.
      - 0 router violations (iteration 32), DRC and LVS pass
      - 8,333
      - release_1_3.rst
+
+Bench runs
+----------
+
+- bench_1.rst: the check of the AHB wait states of core-range accesses
+  (``a0277b1``), its counts in each run, and the inputs it was seen to fail on.

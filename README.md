@@ -30,7 +30,9 @@ commit passed: SIGNOFF PASS, 29 checks passed and 5 not applicable (frozen,
 antenna, rebuilt, levels, faults). The project's own checks (`make signoff-own`) and the comparison of
 the views with flat timing passed on the same layout. Release 1.3 is signed
 off, and signoff/pending lists no open item. The commits after `51f5340`
-change only documents and run records.
+change only documents, run records and the bench (its checks of the AHB
+wait states, `a0277b1`); the RTL, constraints and flow are the release's.
+No layout or full signoff run was made at the later commits.
 
 ## Release 1.3
 
@@ -182,6 +184,13 @@ changes, through sha256 stamps under `build/`.
   stop is covered as the first stop only, because a second one needs a
   closed tile, which the discard keeps from filling. TILES[6] also reads 1
   for the cycle or two in which beats dropped at a stop are still held.
+- The bench judges the wait states of core-range AHB accesses only at the
+  nominal clocks, for OKAY responses at least eight fab_clk cycles from a
+  reset pin's change, with the crossing idle or with the address phase
+  directly after the last core-range access. Accesses with one or two idle
+  cycles before them, which most register polls have, are counted and not
+  judged; each run prints the counts. The specification gives no figure for
+  an access that follows one refused by the fab side.
 - The four-state check excludes `ahb_hrdata` and `m_axis_tdata` by design,
   and the scan shift simulation has no delays, so shift-mode hold is left to
   signoff's timing.
