@@ -76,6 +76,14 @@ mutants pass; the mutants check caught 50 of 50 drawn mutants):
      - 0
      - 2,688
 
+Gate-level: ``signoff run signoff/oilfish_sce.toml --only gatesim`` after
+``make synth`` at ``c516b36`` (same RTL and bench as ``a0277b1``): all 11 runs
+pass on the synthesized netlist. The final netlist was not judged, since no
+layout was built at these commits, so the check reports an error for it.
+
+``.ci/run`` on a fresh clone at ``c516b36``, empty HOME and bare environment:
+passed in 7 min 56 s.
+
 Seen to fail
 ------------
 
